@@ -70,12 +70,12 @@ Band   Macros              Count  Orient  x (um)         y (um)
 north  profile RAM         1      MY      2.16           182.16
 north  templates 0, 1      2      MY, R0  47.41, 76.14   144.96
 north  templates 2, 3      2      MY, R0  92.88, 121.61  144.96
-south  session banks 0, 1  2      MY      12.20          2.16, 44.16
-south  session banks 2, 3  2      R0      40.93          2.16, 44.16
-south  state banks 0, 4    2      MY      57.67          2.16, 35.76
-south  state banks 1, 5    2      R0      78.08          2.16, 35.76
-south  state banks 2, 6    2      MY      86.45          2.16, 35.76
-south  state banks 3, 7    2      R0      106.87         2.16, 35.76
+south  session banks 0, 1  2      MY      12.20          2.16, 44.64
+south  session banks 2, 3  2      R0      40.93          2.16, 44.64
+south  state banks 0, 4    2      MY      57.67          2.16, 36.24
+south  state banks 1, 5    2      R0      78.08          2.16, 36.24
+south  state banks 2, 6    2      MY      86.45          2.16, 36.24
+south  state banks 3, 7    2      R0      106.87         2.16, 36.24
 south  descriptor orig     1      MY      115.24         2.16
 south  descriptor copy     1      R0      135.65         2.16
 =====  ==================  =====  ======  =============  ===========
@@ -88,7 +88,11 @@ face each other. The row is 136.1 um long and leaves 15.5 um at the east edge,
 where the ``orig_`` and ``copy_`` streams reach their pins. Below the profile RAM,
 37.2 um of the north band is open.
 
-The south band is as tall as two session RAMs (84 um). The session, state and
+The south band is as tall as two session RAMs and a gap of ten M4 tracks
+(84.48 um). Every stacked pair of RAMs stands ten tracks apart, because the
+lowest read pin of a session or state RAM lies 0.048 um above its edge, and
+where two session banks abutted, its wiring broke M4 spacing against the bank
+below (run full1). The session, state and
 descriptor groups stand back to back, each pair of columns facing a channel.
 The width left over (19.8 um) is split between the west edge, for the early
 delay-line stages, and the east edge, for the ``desc_`` pins. The state RAMs fill
@@ -124,8 +128,8 @@ centre.
 Band    Height (um)  Area (um2)  Macros   Macro share  Cells at 60%
 ======  ===========  ==========  =======  ===========  =============
 north   84.0         12,919      7,174    55.5%        577 um2
-middle  63.1         9,707       0        0%           5,824 um2
-south   84.0         12,919      5,618    43.5%        2,133 um2
+middle  62.64        9,634       0        0%           5,780 um2
+south   84.48        12,992      5,618    43.2%        2,177 um2
 ======  ===========  ==========  =======  ===========  =============
 
 With 7,074 um2 of cells and taps at floorplan, the three bands can hold

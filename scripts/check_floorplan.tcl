@@ -5,7 +5,8 @@ set band_limit 60.0
 set aspect 1.5
 set aspect_tolerance 0.005
 set channel_width 12.0
-set band_height 84.0
+# the south band holds two session RAMs and the ten-track gap between them
+set band_heights {north 84.0 south 84.48}
 
 proc result { name passed detail } {
   global failures
@@ -221,8 +222,8 @@ run_check placement {
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set track [[$tech findLayer M4] getPitch]
   set grid [$tech getManufacturingGrid]
-  set north [expr { [$core yMax] - round($band_height * $dbu) }]
-  set south [expr { [$core yMin] + round($band_height * $dbu) }]
+  set north [expr { [$core yMax] - round([dict get $band_heights north] * $dbu) }]
+  set south [expr { [$core yMin] + round([dict get $band_heights south] * $dbu) }]
   set order {north {} south {}}
   dict for {inst info} $macros {
     lassign $info group band
@@ -633,8 +634,8 @@ run_check supply {
 
 # density by band at placement, cells by their centre and macros whole
 run_check bands {
-  set north [expr { [$core yMax] - round($band_height * $dbu) }]
-  set south [expr { [$core yMin] + round($band_height * $dbu) }]
+  set north [expr { [$core yMax] - round([dict get $band_heights north] * $dbu) }]
+  set south [expr { [$core yMin] + round([dict get $band_heights south] * $dbu) }]
   set bands [list north $north [$core yMax] middle $south $north south [$core yMin] $south]
   set used {north 0.0 middle 0.0 south 0.0}
   foreach inst [$block getInsts] {

@@ -16,16 +16,16 @@
 # cell area in the runs recorded in runs/README.rst). flow/hooks/release_bands.tcl
 # removes the blockages before placement repair.
 set band_targets {north 0.590 south 0.565}
-set band_height 84.0
+# the south band holds two session RAMs and the ten-track gap between them
+set band_heights {north 84.0 south 84.48}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set density $::env(PLACE_DENSITY)
-set band_rows [expr { round($band_height * $dbu) }]
 set limits [dict create \
-  north [list [expr { [$core yMax] - $band_rows }] [$core yMax]] \
-  south [list [$core yMin] [expr { [$core yMin] + $band_rows }]]]
+  north [list [expr { [$core yMax] - round([dict get $band_heights north] * $dbu) }] [$core yMax]] \
+  south [list [$core yMin] [expr { [$core yMin] + round([dict get $band_heights south] * $dbu) }]]]
 
 proc band_area { box } {
   expr { [$box getDX] * double([$box getDY]) }

@@ -76,12 +76,15 @@ if { $spare < 0 } {
   utl::error FLW 313 "macro placement: south band needs [expr { $south_width / double($dbu) }] um"
 }
 
+# the lowest read pin of a session or state RAM lies 0.048 um above its edge, and its wiring broke M4 spacing
+# against the session bank below where they abutted (run full1), so every stack has a ten-track gap
+set stack_gap [expr { 10 * $track }]
 set edge [expr { $x0 + $spare / 2 }]
 foreach {column orient gap} {0 MY 0 1 R0 1} {
   set x [expr { $edge + $gap * $channel }]
   foreach row {0 1} {
     set next [place_at [lindex $sessions [expr { 2 * $column + $row }]] $x \
-      [expr { $y0 + $row * $session_height }] $orient $x0 $site_width $track]
+      [expr { $y0 + $row * ($session_height + $stack_gap) }] $orient $x0 $site_width $track]
   }
   set edge $next
 }
@@ -89,7 +92,7 @@ foreach {column orient gap} {0 MY 0 1 R0 1 2 MY 0 3 R0 1} {
   set x [expr { $edge + $gap * $channel }]
   foreach row {0 1} {
     set next [place_at [lindex $states [expr { 4 * $row + $column }]] $x \
-      [expr { $y0 + $row * $regfile_height }] $orient $x0 $site_width $track]
+      [expr { $y0 + $row * ($regfile_height + $stack_gap) }] $orient $x0 $site_width $track]
   }
   set edge $next
 }
