@@ -146,7 +146,17 @@ Placement
 Clock tree
   Timing repair after the tree runs in ``flow/hooks/post_cts.tcl`` in place of
   the stock step (``SKIP_CTS_REPAIR_TIMING``), after the constraints have been
-  read again against the built tree. Hold is repaired to a margin of 2 ps.
+  read again against the built tree. Before that repair, registers more than
+  30 um from their leaf buffer are moved onto a new buffer at their centroid,
+  and output ports that the scan stitch left driven straight from a register
+  get a port buffer.
+
+Repair margins
+  Repair after the tree and after global routing works to margins over the
+  estimated parasitics: 10 ps for hold, 25 ps for setup, 25% for slew and 20%
+  for capacitance. On run full1, with a hold margin of 2 ps and none for the
+  rest, extraction after detailed routing took up to 8.7 ps of hold and 35 ps
+  of setup, and put 70 pins over the slew limit by up to 27%.
 
 Routing
   Signals use M2 to M7. M8 and M9 carry power only. Detailed routing stops

@@ -102,8 +102,14 @@ export CLOCK_MACRO_BUFFER = BUFx8_ASAP7_75t_L
 export CLOCK_MACRO_LEAD = 50
 export CLOCK_MACRO_FEED = 100
 
-# hold is repaired 2 ps past zero to cover the step from estimated to extracted parasitics
-export HOLD_SLACK_MARGIN = 2
+# margins over the estimated parasitics of placement and global routing, in ps and percent
+# on run full1, extraction after detailed routing took up to 8.7 ps of hold from the delay line
+# (repaired to +2 ps), 35 ps of setup from the state update loop and pushed 70 pins over the
+# 0.32 ns slew limit, by up to 27%
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 25
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -5,6 +5,58 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
+# distant registers
+# a register far from its leaf buffer gets a slow clock edge once routed (75 ps at TT on run full1, 67 um
+# from its buffer), so registers over 30 um from their driver move onto a buffer of their own
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set distant [dict create]
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if { $clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL" } {
+    continue
+  }
+  lassign [[[$clock getNet] getFirstOutput] getAvgXY] found driver_x driver_y
+  lassign [$clock getAvgXY] found x y
+  if { abs($driver_x - $x) + abs($driver_y - $y) > 30 * $dbu } {
+    dict lappend distant [[$clock getNet] getName] $clock
+  }
+}
+set moved 0
+dict for {net_name iterms} $distant {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr { $x + $pin_x / double($dbu) / [llength $iterms] }]
+    set y [expr { $y + $pin_y / double($dbu) / [llength $iterms] }]
+  }
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [lmap iterm $iterms { sta_pin $iterm }] \
+    -location [list $x $y] -buffer_name clock_leaf_buffer -net_name clock_leaf_net
+  incr moved [llength $iterms]
+}
+puts "clock tree: $moved distant registers on [dict size $distant] new leaf buffers"
+
+# chain ends
+# scan_out ports that the stitch gave to a register after the ports were buffered get their buffer here
+set buffered 0
+foreach port [$block getBTerms] {
+  set driver [expr { [$port getNet] eq "NULL" ? "NULL" : [[$port getNet] getFirstOutput] }]
+  if { [$port getIoType] ne "OUTPUT" || $driver eq "NULL"
+       || [string match {BUF*} [[[$driver getInst] getMaster] getName]]
+       || [string match {TIE*} [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set box [$port getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [sta_pin $driver]] \
+    -location [list $x $y] -buffer_name port_buffer -net_name port_net
+  incr buffered
+}
+puts "clock tree: $buffered output ports buffered after the scan stitch"
+estimate_parasitics -placement
+
 # tree as built
 sta::redirect_file_begin $::env(REPORTS_DIR)/4_clock_tree.rpt
 report_register_latency $::env(CORNERS)
