@@ -11,11 +11,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_DIR) -f $(FLOW_HOME)/Makefile \
 synth_inputs = $(wildcard rtl/*.sv) constraints/func.sdc flow/config.mk flow/synth_report.tcl build/lib/inputs.sha256
 cts_inputs = flow/hooks/post_cts.tcl $(wildcard flow/hooks/cts_*.tcl) constraints/func.sdc
 route_inputs = $(wildcard flow/hooks/route_*.tcl)
+eco_inputs = $(wildcard flow/hooks/eco_*.tcl)
 final_inputs = $(wildcard flow/hooks/final_*.tcl)
 physical_inputs = flow/config.mk flow/hooks.mk \
-  $(filter-out $(cts_inputs) $(route_inputs) $(final_inputs),$(wildcard flow/hooks/*))
+  $(filter-out $(cts_inputs) $(route_inputs) $(eco_inputs) $(final_inputs),$(wildcard flow/hooks/*))
 
-.PHONY: libs synth floorplan place cts grt route final ci-flow clean FORCE
+.PHONY: libs synth floorplan place cts grt route eco final ci-flow clean FORCE
 
 libs:
 	$(PYTHON_EXE) scripts/make_libs.py
@@ -27,6 +28,7 @@ place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
 # a stamp holds the hashes of a stage's inputs and is rewritten only when one changes,
@@ -74,11 +76,19 @@ ROUTE_THREADS = 8
 FILL_CELLS = $(foreach flavour,L R,$(addsuffix $(flavour),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
   DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
 
+# the routed database is kept as it left the router, so that a changed ECO starts from it again
 $(STAMPS)/route.done: $(STAMPS)/grt.done
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) FILL_CELLS="$(FILL_CELLS)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.hash
+$(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
+	rm -f $(RESULTS)/5_4_eco.odb
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/final.hash
 	$(ORFS) FILL_CELLS="$(FILL_CELLS)" do-finish do-gds
 	touch $@
 

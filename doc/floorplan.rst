@@ -217,9 +217,14 @@ M2     horizontal  0.018       0.54       0           rails over M1
 M5     vertical    0.12        5.4        0.3         straps
 M6     horizontal  0.288       5.4        0.513       straps
 M7     vertical    0.544       21.6       10.8        straps, sparse
-M8     horizontal  1.6         10.8       2.7         straps, block pins
+M8     horizontal  1.6         5.4        2.7         straps, block pins
 M9     vertical    1.6         21.6       5.4         straps, block pins
+M5     vertical    0.12        8.36       4.024       one per regfile
+M7     vertical    0.416       8.36       3.716       one per regfile
 =====  ==========  ==========  =========  ==========  ===================
+
+The last two rows are a macro grid over each fakeregfile (state and
+descriptor RAMs), with offsets from the macro's edge.
 
 Pitches apply to each net, and VDD and VSS straps are side by side. The
 connections M6 to M7 and M7 to M8 use a cut pitch of 0.078 um and M8 to M9 a
@@ -267,6 +272,17 @@ pitch is the first change if the drop is too high.
 
 The M7 straps take 1.25 um of every 21.6 um, 6% of the M7 tracks, which is
 their share of the M7 signal budget.
+
+The estimate above missed the macros' own feed. On run full1, with the grid
+of the first four rows and M8 at a 10.8 um pitch, the sign-off drop analysis
+read 4.25% on VDD and 4.55% on VSS, worst at state RAM bank 1. A regfile is
+8.36 um wide, so its M4 supply stripes met only one or two core M5 straps
+and no M7 strap, and the whole RAM current ran through those few M5 straps
+and their vias. Each regfile now has an M5 and an M7 strap of its own down
+its middle, and M8 runs at 5.4 um, which costs no signal track. With the
+grid rebuilt in this form on the full1 layout, the same analysis read 1.56%
+on VDD and 1.86% on VSS. The regfile M7 straps take 0.9 um of the south
+band's M7 tracks over each of the six regfile columns.
 
 Scan
 ----

@@ -85,7 +85,8 @@ Target              ORFS steps                      Inputs hashed
 ``make cts``        4_1, 4_cts                      ``post_cts.tcl``, ``func.sdc``
 ``make grt``        5_1 global route and repair     as cts, route hooks
 ``make route``      5_2 detailed, 5_3 fill, 5_route as grt
-``make final``      6_1 fill, 6_report, GDS merge   as cts
+``make eco``        5_4 threshold swaps             ``eco_vt.tcl``
+``make final``      6_1 fill, 6_report, GDS merge   final hooks
 ``make clean``      removes ``build/flow`` and
                     ``build/lib``
 ==================  ==============================  ===========================
@@ -164,6 +165,28 @@ Routing
   six passes took 10 to 27 minutes each and the count of violations stood
   near 190 from the 14th pass on, so further passes buy little, and what is
   left is reported by the sign-off DRC check.
+
+Repair after routing
+  ``flow/hooks/eco_vt.tcl`` starts from the routed database as the router
+  left it (``5_route_drt.odb``, kept by ``make route``) and reads parasitics
+  extracted by OpenRCX with the platform's rules, which gave the same worst
+  slacks as sign-off on run full1. A path short of 2 ps of hold at the fast
+  corner gets one LVT cell raised to RVT in each pass, the latest cell with
+  at least 40 ps of setup slack, and a path short of 2 ps of setup at the
+  slow corner gets an RVT cell lowered to LVT that keeps 10 ps of hold. The
+  LVT and RVT twins share their layout, so no wire changes. The result is
+  written as ``5_4_eco.odb`` and copied to ``5_route.odb``. On the routed
+  database of run full1 it raised 392 cells and lowered 4, which took setup
+  from -33.3 to +2.3 ps and hold from -6.7 to +0.8 ps, read in a fresh
+  session. Slacks read in the same session after the swaps are stale, so the
+  script reports only the routed state and the counts.
+
+  Moving cells or adding buffers after routing was tried first, with
+  ``global_route -start_incremental`` and ``-end_incremental`` around the
+  repair and a detailed route of the changed nets. The router then assigned
+  tracks for every net again, opened with over a million violations and
+  crashed, so slew, clock edges and port buffers are repaired before
+  routing instead.
 
 Metrics reports are skipped at every stage (``SKIP_REPORT_METRICS``) to save
 time.

@@ -1,0 +1,121 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_drt.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+lassign $::env(CORNERS) slow fast
+
+# extracted parasitics
+# the rules give one corner, so both scenes read the same file
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach scene $::env(CORNERS) {
+  read_spef -corner $scene $::env(RESULTS_DIR)/5_4_eco.spef
+}
+
+# timing as routed
+# slacks read in this session after the swaps are stale (-1197.7 ps after a clean result on run full1),
+# so the result is judged by the final report, which reads the database afresh
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# the LVT and RVT twins of a cell share its layout, so swapping them needs no new routing
+proc twin { cell from to } {
+  set name [get_property $cell ref_name]
+  if { ![string match "*_ASAP7_75t_$from" $name] } {
+    return ""
+  }
+  foreach other [get_lib_cells -quiet */[string range $name 0 end-1]$to] {
+    if { [string match *_SS* [get_full_name $other]] } {
+      return $other
+    }
+  }
+  return ""
+}
+
+proc path_cells { path_end } {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] eq "output" } {
+      lappend cells [get_cells -of_objects $pin]
+    }
+  }
+  return $cells
+}
+
+proc pin_slack { cell delay } {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set slack [get_property $pin slack_$delay]
+    if { $slack ne "" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# hold
+# a path short of hold gets its LVT cells raised to RVT, latest first, as long as each keeps this much
+# setup slack at the slow corner
+set hold_target 2
+set setup_reserve 40
+set raised 0
+for { set pass 0 } { $pass < 20 } { incr pass } {
+  set chosen [dict create]
+  set paths [lmap path_end [find_timing_paths -path_delay min -scenes $fast -group_path_count 5000 \
+                              -endpoint_path_count 1 -slack_max $hold_target] { lreverse [path_cells $path_end] }]
+  foreach cells $paths {
+    foreach cell $cells {
+      set other [twin $cell L R]
+      if { $other ne "" && [pin_slack $cell max] > $setup_reserve } {
+        dict set chosen [get_full_name $cell] [list $cell $other]
+        break
+      }
+    }
+  }
+
+  # a path is read whole before any slack query or edit, which would leave it stale
+  dict for {name swap} $chosen {
+    replace_cell {*}$swap
+  }
+  set swapped [dict size $chosen]
+  incr raised $swapped
+  puts "eco: hold pass $pass, $swapped cells raised"
+  if { $swapped == 0 } {
+    break
+  }
+}
+puts "eco: $raised cells raised to RVT for hold"
+
+# setup
+# a path short of setup gets its RVT cells lowered to LVT while each keeps its hold slack at the fast corner
+set setup_target 2
+set hold_reserve 10
+set lowered 0
+for { set pass 0 } { $pass < 20 } { incr pass } {
+  set chosen [dict create]
+  set paths [lmap path_end [find_timing_paths -path_delay max -scenes $slow -group_path_count 5000 \
+                              -endpoint_path_count 1 -slack_max $setup_target] { path_cells $path_end }]
+  foreach cells $paths {
+    foreach cell $cells {
+      set other [twin $cell R L]
+      if { $other ne "" && [pin_slack $cell min] > $hold_reserve } {
+        dict set chosen [get_full_name $cell] [list $cell $other]
+        break
+      }
+    }
+  }
+  dict for {name swap} $chosen {
+    replace_cell {*}$swap
+  }
+  set swapped [dict size $chosen]
+  incr lowered $swapped
+  puts "eco: setup pass $pass, $swapped cells lowered"
+  if { $swapped == 0 } {
+    break
+  }
+}
+puts "eco: $lowered cells lowered to LVT for setup"
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
