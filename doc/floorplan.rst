@@ -282,7 +282,12 @@ and their vias. Each regfile now has an M5 and an M7 strap of its own down
 its middle, and M8 runs at 5.4 um, which costs no signal track. With the
 grid rebuilt in this form on the full1 layout, the same analysis read 1.56%
 on VDD and 1.86% on VSS. The regfile M7 straps take 0.9 um of the south
-band's M7 tracks over each of the six regfile columns.
+band's M7 tracks over each of the six regfile columns. The table above also
+overstates the M5 to M6 vias. The grid's resistor list (``write_pg_spice``)
+gives each of pdngen's bar vias there 0.74 ohm, not 5.9 ohm, and most of the
+drop at state bank 1 was in the M6 strap that fed the one M5 strap over it.
+The regfile grid has a halo of 0.1 um, because with none pdngen takes the
+2.16 um placement halo and cuts the core straps that feed the channels.
 
 Scan
 ----
