@@ -229,7 +229,8 @@ def main():
     output.mkdir(parents=True, exist_ok=True)
 
     # input stamp
-    stamp_lines = [f"{digest(Path(__file__).resolve())}  {Path(__file__).resolve()}",
+    # the script is named without its folder, so that a checkout elsewhere keeps the stamp
+    stamp_lines = [f"{digest(Path(__file__).resolve())}  scripts/{Path(__file__).name}",
                    f"flavours {' '.join(flavours)}"]
     stamp_lines += [f"{digest(path)}  {path}" for path in sorted(set(sources.values()))]
     stamp_text = "\n".join(stamp_lines) + "\n"

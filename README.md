@@ -98,7 +98,7 @@ about 13 minutes.
 `make signoff` builds every stage from a clean checkout to GDS (about 3 hours,
 detailed routing on 8 threads and up to 25 GB), runs the whole `signoff run`
 and then `make -k checks`, and fails when any of them fails. Stages: `make libs
-synth floorplan place cts grt route final`. Each stage keeps its database under
+synth floorplan place cts grt route eco final`. Each stage keeps its database under
 build/flow and runs again only when the content of its inputs changes.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
