@@ -165,27 +165,27 @@ database of run full1.
 Results
 -------
 
-``make checks`` on run full1 (final database of 136,321 instances with fillers,
-taps and macros, 10,165 scan flip-flops; GDS; synthesized netlist), all pass.
+``make checks`` on run full2 (final database of 138,680 instances with fillers,
+taps and macros, 10,165 scan flip-flops; GDS; synthesized netlist), run by
+``make signoff``, all pass.
 
 ======================  ============================================================
 Script                  Result
 ======================  ============================================================
 clock_slew_limit.py     pass, no clock-path limit in either SDC
-slvt_share.py           pass, no SLVT cell (synthesized 43,305 cells, final 50,217)
+slvt_share.py           pass, no SLVT cell (synthesized 43,323 cells, final 56,989)
 off_list_cells.py       pass on the synthesized netlist, the final database and the
-                        GDS (136,321 instances of 138 cells)
-check_floorplan.tcl     pass; bands 59.2%, 57.8% and 56.8%
+                        GDS (138,680 instances of 135 cells)
+check_floorplan.tcl     pass; bands 59.5%, 59.8% and 58.9%
 reset_outputs.py        pass on the RTL, the synthesized and the final netlist in
                         all four phases
 scan_shift.py           pass, chains 0 to 6 of 1,408 or 1,409 flip-flops, chain 7
                         of 304
 ======================  ============================================================
 
-The whole of ``make checks`` took about 6 minutes. check_floorplan.tcl first
+The whole of ``make checks`` took about 6 minutes on run full1. check_floorplan.tcl first
 failed on the final database, because its layers rule read routed wires through
 a call that dbWire does not have. It now decodes each wire, passed on the
 final database and failed on the bad database above.
 
-The RTL in these runs is the frozen RTL; the netlists come from the RTL before
-freeze, which differs only in copy_start[1:0] (see README.md).
+The netlists of run full2 are synthesized from the frozen RTL.

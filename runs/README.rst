@@ -89,6 +89,16 @@ decided something are beside this table.
      - 2 (router), 0 (DRC check)
      - 153.792 x 231.120
      - 05-full-pass
+   * - full2
+     - 86044bd (clean checkout, ``make signoff``)
+     - GDS, whole sign-off run
+     - ``+3.6``
+     - 0
+     - ``+2.2`` (FF)
+     - 0
+     - 0 (router), 0 (DRC check)
+     - 153.792 x 231.120
+     - 06-closure
 
 runs/signoff.csv holds the main figures of the last recorded sign-off run. It
 is written by ``signoff run signoff/egress_mirror.toml --record`` and read by
