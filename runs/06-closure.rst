@@ -110,7 +110,9 @@ ECO stage
 ``make eco`` (commit 07281c9) swaps LVT and RVT twins on the routed
 database, which needs no new routing. On the routed database of full1 it
 raised 392 cells and lowered 4, which took setup from -33.3 to +2.3 ps and
-hold from -6.7 to +0.8 ps, read in a fresh session. It came after full2 had
+hold from -6.7 to +0.8 ps, read in a fresh session (eco2). Its hold and
+setup loops were later folded into one procedure, which made the same 392
+and 4 swaps on that database. It came after full2 had
 passed its route stage, so its commands were run by hand on a copy of the
 full2 results. Every path of full2 already held 2 ps of setup and hold, and
 it swapped no cell::
@@ -120,8 +122,15 @@ it swapped no cell::
 
 A first ECO that added buffers and moved cells after routing, with
 incremental global routing and a detailed route of the changed nets, was
-tried on full1. The router assigned tracks to every net again, opened with
-over a million violations and crashed, so that ECO is not in the flow.
+tried on full1 (eco1). It moved 6 clock leaves, buffered 3 scan_out ports and
+added 557 hold buffers, and 1,237 nets were to be routed again. The router
+assigned tracks to every net instead, counted 1,368,952 violations part way
+through its first pass and crashed, so that ECO is not in the flow. A first
+attempt of eco1 was killed for memory while it ran beside the detailed route
+of clean1, a ``make signoff`` from a clean checkout of commit 18bc980. Each
+of those routes peaks at 23 to 26 GB of the machine's 48, so clean1 was
+stopped by hand and the fixes above went into full2 instead. Two detailed
+routes of this design must not run at once.
 
 The copy of the results also showed that a checkout in another folder
 rebuilt every stage, because the library stamp named the script by its

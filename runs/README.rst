@@ -89,6 +89,36 @@ decided something are beside this table.
      - 2 (router), 0 (DRC check)
      - 153.792 x 231.120
      - 05-full-pass
+   * - clean1
+     - 18bc980 (clean checkout, ``make signoff``)
+     - detailed route, stopped by hand in its first pass to free memory for eco1
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 153.792 x 231.120
+     - 06-closure
+   * - eco1
+     - routed database of full1, script not kept
+     - buffers and moves after routing; the detailed route of the changed nets crashed
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - over 1,000,000 (router, first pass, before the crash)
+     - 153.792 x 231.120
+     - 06-closure
+   * - eco2
+     - routed database of full1, 07281c9
+     - threshold swaps, read again in a fresh session
+     - ``+2.3``
+     - 0
+     - ``+0.8``
+     - ``-``
+     - ``-``
+     - 153.792 x 231.120
+     - 06-closure
    * - full2
      - 86044bd (clean checkout, ``make signoff``)
      - GDS, whole sign-off run

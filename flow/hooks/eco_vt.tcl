@@ -55,67 +55,48 @@ proc pin_slack { cell delay } {
   return $worst
 }
 
-# hold
-# a path short of hold gets its LVT cells raised to RVT, latest first, as long as each keeps this much
-# setup slack at the slow corner
-set hold_target 2
-set setup_reserve 40
-set raised 0
-for { set pass 0 } { $pass < 20 } { incr pass } {
-  set chosen [dict create]
-  set paths [lmap path_end [find_timing_paths -path_delay min -scenes $fast -group_path_count 5000 \
-                              -endpoint_path_count 1 -slack_max $hold_target] { lreverse [path_cells $path_end] }]
-  foreach cells $paths {
-    foreach cell $cells {
-      set other [twin $cell L R]
-      if { $other ne "" && [pin_slack $cell max] > $setup_reserve } {
-        dict set chosen [get_full_name $cell] [list $cell $other]
-        break
+# passes of swaps on the paths short of a target; on each path the first cell met that has the twin
+# and keeps the guard slack on the other check is swapped
+proc swap_twins { delay scene target from to guard_delay guard latest_first } {
+  set total 0
+  for { set pass 0 } { $pass < 20 } { incr pass } {
+    set chosen [dict create]
+    set paths [lmap path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 5000 \
+                                -endpoint_path_count 1 -slack_max $target] { path_cells $path_end }]
+    foreach cells $paths {
+      if { $latest_first } {
+        set cells [lreverse $cells]
+      }
+      foreach cell $cells {
+        set other [twin $cell $from $to]
+        if { $other ne "" && [pin_slack $cell $guard_delay] > $guard } {
+          dict set chosen [get_full_name $cell] [list $cell $other]
+          break
+        }
       }
     }
-  }
 
-  # a path is read whole before any slack query or edit, which would leave it stale
-  dict for {name swap} $chosen {
-    replace_cell {*}$swap
+    # a path is read whole before any slack query or edit, which would leave it stale
+    dict for {name swap} $chosen {
+      replace_cell {*}$swap
+    }
+    puts "eco: $delay pass $pass, [dict size $chosen] cells from $from to $to"
+    incr total [dict size $chosen]
+    if { [dict size $chosen] == 0 } {
+      break
+    }
   }
-  set swapped [dict size $chosen]
-  incr raised $swapped
-  puts "eco: hold pass $pass, $swapped cells raised"
-  if { $swapped == 0 } {
-    break
-  }
+  return $total
 }
-puts "eco: $raised cells raised to RVT for hold"
+
+# hold
+# a path short of 2 ps of hold at the fast corner gets its LVT cells raised to RVT, latest first, as long
+# as each keeps 40 ps of setup slack at the slow corner
+puts "eco: [swap_twins min $fast 2 L R max 40 1] cells raised to RVT for hold"
 
 # setup
-# a path short of setup gets its RVT cells lowered to LVT while each keeps its hold slack at the fast corner
-set setup_target 2
-set hold_reserve 10
-set lowered 0
-for { set pass 0 } { $pass < 20 } { incr pass } {
-  set chosen [dict create]
-  set paths [lmap path_end [find_timing_paths -path_delay max -scenes $slow -group_path_count 5000 \
-                              -endpoint_path_count 1 -slack_max $setup_target] { path_cells $path_end }]
-  foreach cells $paths {
-    foreach cell $cells {
-      set other [twin $cell R L]
-      if { $other ne "" && [pin_slack $cell min] > $hold_reserve } {
-        dict set chosen [get_full_name $cell] [list $cell $other]
-        break
-      }
-    }
-  }
-  dict for {name swap} $chosen {
-    replace_cell {*}$swap
-  }
-  set swapped [dict size $chosen]
-  incr lowered $swapped
-  puts "eco: setup pass $pass, $swapped cells lowered"
-  if { $swapped == 0 } {
-    break
-  }
-}
-puts "eco: $lowered cells lowered to LVT for setup"
+# a path short of 2 ps of setup at the slow corner gets its RVT cells lowered to LVT while each keeps
+# 10 ps of hold slack at the fast corner
+puts "eco: [swap_twins max $slow 2 R L min 10 0] cells lowered to LVT for setup"
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -21,7 +21,7 @@ with LAYOUT_ROUTING=1.
 checkout to GDS with `make signoff` (synthesis had been run there just before
 by `make synth` from the same inputs), and the whole sign-off ran on it in
 both modes. After the pending list was brought up to date, the verdict on that
-layout is SIGNOFF OPEN: every check passes except two, which miss by a small
+layout is SIGNOFF OPEN: every check that applies passes except two, which miss by a small
 amount and are listed in signoff/pending with their figures (clock-pin slew
 of 63.1 ps against 60 ps on one register at TT, and slew of up to 0.3254 ns
 against 0.32 ns on 8 pins at SS). Setup, hold, IR drop, DRC, LVS and routing
@@ -36,7 +36,10 @@ reason from a report, a review or a failing test.
 
 Figures are from the sign-off run with `--record` on the layout of run full2
 (flow of commit 86044bd, frozen RTL of commit 3b394da), unless a row says
-otherwise.
+otherwise. The flow has since gained the ECO stage (commit 07281c9) and a
+library stamp that does not depend on the checkout's folder (commit 0b067d2).
+The ECO stage, run on a copy of the full2 results, swapped no cell, so the
+layout it leaves is that of full2.
 
 | Target | Required | Measured | Run (commit) |
 |---|---|---|---|
@@ -79,8 +82,11 @@ and GDS (doc/checks.rst, all pass).
 Open, each in signoff/pending with its figure: clock-pin slew at TT on one
 register (clocks) and slew on 8 pins at SS (electrical). The ECO stage swaps
 threshold flavours only and cannot repair slew, and an ECO that adds buffers
-after routing is not in the flow (runs/06-closure.rst). The routed middle
-band stands at 59.8% against the 60% limit, mostly from hold buffers.
+after routing is not in the flow (runs/06-closure.rst). The ECO stage has
+not yet run through `make` in a fresh checkout, only by its commands on a
+copy of the full2 results. The routed middle band stands at 59.8% against the
+60% limit, and the design has 56,989 placed cells against the plan's 50,000,
+mostly from the hold buffers of the 10 ps repair margin.
 
 ## Running it
 
