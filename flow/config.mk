@@ -103,12 +103,15 @@ export CLOCK_MACRO_LEAD = 50
 export CLOCK_MACRO_FEED = 100
 
 # margins over the estimated parasitics of placement and global routing, in ps and percent
-# on run full1, extraction after detailed routing took up to 8.7 ps of hold from the delay line
-# (repaired to +2 ps), 35 ps of setup from the state update loop and pushed 70 pins over the
-# 0.32 ns slew limit, by up to 27%
-export HOLD_SLACK_MARGIN = 10
+# hold: on run full2 a 10 ps margin left +2.2 ps at FF once extracted, a step of 7.8 ps, and cost 8,718
+# hold buffers; 5 ps leaves the worst endpoints a few ps short, which the threshold swaps after routing
+# take up
+# slew: on the routed layout of run full2, the global-route estimate of every pin that extracted over
+# the 0.32 ns limit lay between 0.230 and 0.240 ns (repaired to 0.24 at a 25% margin), and no pin
+# estimated at 0.208 ns or less extracted over 0.295 ns, so repair aims at 0.208 ns
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 25
-export SLEW_MARGIN = 25
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
 
 # routing

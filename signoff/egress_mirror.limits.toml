@@ -82,3 +82,14 @@ load_ff = 10
 [[goal]]
 figure = "bench_copies_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: die 158.112 x 235.440 um, core 153.792 x 231.120 um
+[[goal]]
+figure = "die_area_um2"
+max = 37226
+
+[[goal]]
+figure = "core_aspect"
+value = "core_height_um / core_width_um"
+min = 1.45
+max = 1.55

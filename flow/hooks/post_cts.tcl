@@ -7,35 +7,62 @@ estimate_parasitics -placement
 
 # distant registers
 # a register far from its leaf buffer gets a slow clock edge once routed (75 ps at TT on run full1, 67 um
-# from its buffer), so registers over 30 um from their driver move onto a buffer of their own
+# from its buffer), so registers over 30 um from their driver move onto a buffer of their own. The distant
+# registers of one leaf can lie apart (on run full2 one sat 71 um from its group's new buffer), so each
+# leaf's are first grouped around seeds, none more than 15 um from its seed
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set distant [dict create]
-foreach inst [$block getInsts] {
-  set clock [$inst findITerm CLK]
-  if { $clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL" } {
-    continue
-  }
-  lassign [[[$clock getNet] getFirstOutput] getAvgXY] found driver_x driver_y
-  lassign [$clock getAvgXY] found x y
-  if { abs($driver_x - $x) + abs($driver_y - $y) > 30 * $dbu } {
-    dict lappend distant [[$clock getNet] getName] $clock
-  }
+proc clock_pin_xy { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
 }
+proc distant_clock_pins { block reach } {
+  set distant [dict create]
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if { $clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL" } {
+      continue
+    }
+    lassign [clock_pin_xy [[$clock getNet] getFirstOutput]] driver_x driver_y
+    lassign [clock_pin_xy $clock] x y
+    if { abs($driver_x - $x) + abs($driver_y - $y) > $reach } {
+      dict lappend distant [[$clock getNet] getName] $clock
+    }
+  }
+  return $distant
+}
+
 set moved 0
-dict for {net_name iterms} $distant {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set x [expr { $x + $pin_x / double($dbu) / [llength $iterms] }]
-    set y [expr { $y + $pin_y / double($dbu) / [llength $iterms] }]
+set buffers 0
+dict for {net_name iterms} [distant_clock_pins $block [expr { 30 * $dbu }]] {
+  while { [llength $iterms] > 0 } {
+    lassign [clock_pin_xy [lindex $iterms 0]] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach iterm $iterms {
+      lassign [clock_pin_xy $iterm] x y
+      if { abs($seed_x - $x) + abs($seed_y - $y) <= 15 * $dbu } {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set iterms $rest
+
+    set x 0.0
+    set y 0.0
+    foreach iterm $group {
+      lassign [clock_pin_xy $iterm] pin_x pin_y
+      set x [expr { $x + $pin_x / double($dbu) / [llength $group] }]
+      set y [expr { $y + $pin_y / double($dbu) / [llength $group] }]
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [lmap iterm $group { sta_pin $iterm }] \
+      -location [list $x $y] -buffer_name clock_leaf_buffer -net_name clock_leaf_net
+    incr moved [llength $group]
+    incr buffers
   }
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [lmap iterm $iterms { sta_pin $iterm }] \
-    -location [list $x $y] -buffer_name clock_leaf_buffer -net_name clock_leaf_net
-  incr moved [llength $iterms]
 }
-puts "clock tree: $moved distant registers on [dict size $distant] new leaf buffers"
+puts "clock tree: $moved distant registers on $buffers new leaf buffers"
 
 # chain ends
 # scan_out ports that the stitch gave to a register after the ports were buffered get their buffer here
@@ -65,6 +92,7 @@ sta::redirect_file_end
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+puts "clock tree: [dict size [distant_clock_pins $block [expr { 30 * $dbu }]]] leaf nets keep a register over 30 um from their driver"
 
 # cells added by repair join the supplies
 global_connect
