@@ -135,3 +135,28 @@ that covers it.
      - No pair is written on a core reset edge; a pair is queued if and
        only if its original leaves on orig_*.
      - test=core_reset (a reset edge with an admitted vector in S7)
+   * - 16
+     - A leaf whose far registers lie in two places gets one new buffer at
+       their centroid, so one register stays 71 um from it and its clock pin
+       reaches 63.1 ps at TT.
+     - minor
+     - The far registers of each leaf are grouped within 15 um of a seed,
+       one buffer for each group, and the tree step reports any register
+       still over 30 um from its driver.
+     - run full2 (the pin), run full3
+   * - 17
+     - A 36-load select net in the copy path is driven from 35 um away. Repair
+       on estimated parasitics sees 0.24 ns at its far loads; extracted, they
+       reach 0.3254 ns at SS.
+     - minor
+     - Slew repair aims at 0.208 ns, the estimate under which no pin of run
+       full2 extracted over 0.295 ns.
+     - run full2 (the step), run full3
+   * - 18
+     - Every hop of the vector delay line and every input port register is
+       within a few ps of its hold limit at FF, so each ps of hold margin
+       costs several hundred buffers (2,229 at 2 ps, 8,718 at 10 ps).
+     - minor
+     - Hold margin of 5 ps in the flow; the threshold-swap ECO after routing
+       takes the endpoints that extraction leaves short.
+     - runs full1, full2 and full3

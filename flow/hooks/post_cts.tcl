@@ -34,6 +34,7 @@ proc distant_clock_pins { block reach } {
 
 set moved 0
 set buffers 0
+set fed_nets {}
 dict for {net_name iterms} [distant_clock_pins $block [expr { 30 * $dbu }]] {
   while { [llength $iterms] > 0 } {
     lassign [clock_pin_xy [lindex $iterms 0]] seed_x seed_y
@@ -61,8 +62,21 @@ dict for {net_name iterms} [distant_clock_pins $block [expr { 30 * $dbu }]] {
     incr moved [llength $group]
     incr buffers
   }
+  lappend fed_nets $net_name
 }
 puts "clock tree: $moved distant registers on $buffers new leaf buffers"
+
+# a delay or split buffer that now drives a wire out to a new leaf buffer gave 64 ps at the slow corner on
+# run full2, so it is raised to a BUFx4f
+set raised 0
+foreach net_name [lsort -unique $fed_nets] {
+  set driver [[$block findNet $net_name] getFirstOutput]
+  if { $driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::env(CLOCK_DELAY_BUFFER) } {
+    replace_cell [get_cells [[$driver getInst] getName]] [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+    incr raised
+  }
+}
+puts "clock tree: $raised delay buffers raised to BUFx4f"
 
 # chain ends
 # scan_out ports that the stitch gave to a register after the ports were buffered get their buffer here
