@@ -122,7 +122,7 @@ FORCE:
 # own checks, on the final database once it exists and on the placed one until then
 CHECK_ODB = $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
 
-CHECKS = check-clock-slew check-slvt check-off-list check-floorplan check-reset check-scan
+CHECKS = check-clock-slew check-clock-tree-slew check-slvt check-off-list check-floorplan check-reset check-scan
 
 # each check is a target of its own, so that make -k runs every one of them
 .PHONY: checks $(CHECKS)
@@ -130,6 +130,9 @@ checks: $(CHECKS)
 
 check-clock-slew:
 	$(PYTHON_EXE) scripts/checks/clock_slew_limit.py constraints/*.sdc
+
+check-clock-tree-slew:
+	$(PYTHON_EXE) scripts/checks/clock_tree_slew.py $(CHECK_ODB) $(SIGNOFF_DIR)/egress_mirror/parasitics build/lib
 
 check-slvt:
 	$(PYTHON_EXE) scripts/checks/slvt_share.py $(RESULTS)/1_2_yosys.v $(CHECK_ODB)

@@ -98,7 +98,9 @@ export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CLOCK_BALANCE_QUANTILE = 0.99
 export CLOCK_BALANCE_TOLERANCE = 8
 export CLOCK_INPUT_LEAD = 10
-export CLOCK_MACRO_BUFFER = BUFx8_ASAP7_75t_L
+# a register file's two clock pins load its macro buffer with 50 fF, which gave 67 ps at SS from a BUFx8
+# on run full2
+export CLOCK_MACRO_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_MACRO_LEAD = 50
 export CLOCK_MACRO_FEED = 100
 
