@@ -23,7 +23,7 @@ registers and the read clocks of the two descriptor RAMs.
 =====================  ===============================  ==================
 Item                   core_clk                         tm_clk
 =====================  ===============================  ==================
-registers              9,861                            303
+registers              9,861                            304
 clock gates            22                               2
 macro clock pins       27 (19 macros)                   2
 leaf nets              565 (after balance)              38
@@ -49,10 +49,12 @@ Macros
 The tree builder gives macros a tree of their own, balanced to the macros'
 insertion delay and clocked well ahead of the registers. The macro clock pins
 are therefore disconnected before the tree is built and hung on the register
-tree afterwards. Each macro gets a BUFx8 buffer at its clock pin, fed from a
+tree afterwards. Each macro gets a BUFx16f buffer at its clock pin, fed from a
 net of the ungated register tree early enough that delay buffers can bring the
-macro to its target. A second BUFx8 at that net's driver carries the long wire
-to the north band, so the tree net sees one buffer input, not the wire.
+macro to its target. A second BUFx16f at that net's driver carries the long
+wire to the north band, so the tree net sees one buffer input, not the wire.
+A register file has two clock pins of 25 fF each, which a BUFx8 drove to
+67 ps at SS on run full2.
 
 The macros' target is 50 ps ahead of the registers at the slow corner. Their
 inputs have a hold time of 50 ps, and a macro clocked with its registers would

@@ -148,16 +148,26 @@ Clock tree
   Timing repair after the tree runs in ``flow/hooks/post_cts.tcl`` in place of
   the stock step (``SKIP_CTS_REPAIR_TIMING``), after the constraints have been
   read again against the built tree. Before that repair, registers more than
-  30 um from their leaf buffer are moved onto a new buffer at their centroid,
-  and output ports that the scan stitch left driven straight from a register
-  get a port buffer.
+  30 um from their leaf buffer are grouped within 15 um of a seed, and each
+  group is moved onto a new BUFx6f at its centroid. A BUFx2 delay or split
+  buffer that comes to drive such a new buffer is raised to a BUFx4f, since
+  the wire out to it is more than a BUFx2 can drive within the clock-pin slew
+  limit. Output ports that the scan stitch left driven straight from a
+  register get a port buffer.
 
 Repair margins
   Repair after the tree and after global routing works to margins over the
-  estimated parasitics: 10 ps for hold, 25 ps for setup, 25% for slew and 20%
+  estimated parasitics: 5 ps for hold, 25 ps for setup, 35% for slew and 20%
   for capacitance. On run full1, with a hold margin of 2 ps and none for the
   rest, extraction after detailed routing took up to 8.7 ps of hold and 35 ps
-  of setup, and put 70 pins over the slew limit by up to 27%.
+  of setup, and put 70 pins over the slew limit by up to 27%. On run full2,
+  at 10 ps of hold and 25% of slew, extraction took 7.8 ps from the worst
+  hold endpoint, and 8 pins estimated between 0.230 and 0.240 ns after global
+  routing extracted up to 0.3254 ns. No pin estimated at 0.208 ns or less
+  extracted over 0.295 ns, so slew repair aims at 0.208 ns. Every ps of hold
+  margin costs several hundred buffers (2,229 at 2 ps, 8,718 at 10 ps), so
+  hold is repaired to 5 ps and the swaps after routing take what extraction
+  leaves.
 
 Routing
   Signals use M2 to M7. M8 and M9 carry power only. Detailed routing stops

@@ -30,7 +30,7 @@ vector rate                  800e9 / (96 x 8) = 1.0417e9 per second
 core_clk                     960 ps
 tm_clk                       909 ps (1.1 GHz)
 latency                      9 core_clk cycles (limit 12)
-snapshot depth               SNAPSHOT_BYTES = 32 (24 to 40 allowed)
+snapshot depth               SNAPSHOT_BYTES = 40 (24 to 40 allowed)
 copy header                  96 bytes: 96 - SNAPSHOT_BYTES template bytes,
                              then the snapshot
 descriptor queue             128 pairs of 2 x 64 bits
@@ -101,8 +101,8 @@ eight (one of eight groups of vector bytes, one of eight bytes in the group)
 and registered, 16 flip-flops a byte. Register copies of a plain select are
 merged again by synthesis, so the decode also serves to keep fan-out low:
 half the bytes choose the group first and half the byte first, which keeps
-the largest select fan-out near 37. With SNAPSHOT_BYTES = 32 the crossbar is
-256 bit-wide 64:1 muxes fed by 512 vector bits, each of which fans out to 32
+the largest select fan-out near 37. With SNAPSHOT_BYTES = 40 the crossbar is
+320 bit-wide 64:1 muxes fed by 512 vector bits, each of which fans out to 40
 mux inputs.
 
 Memories
@@ -182,3 +182,64 @@ RAM flush west and the four template RAMs as two facing pairs, the south band
 holds the session RAMs at the west, the state RAMs at the centre and the
 descriptor RAMs at the east, and the middle band holds the logic, with the
 vector flowing from the west edge to the east edge.
+
+Known risks
+-----------
+
+The requirements name three risks. Each is given below with what the layout of
+run full2 measured (frozen RTL of commit 3b394da, flow of commit 86044bd), with
+timing taken on the final database with the sign-off's extracted parasitics.
+
+Snapshot crossbar and the middle band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar fans every vector byte out to each snapshot byte, in a band
+between two rows of macros. As built with SNAPSHOT_BYTES = 40 it is 320
+bit-wide 64:1 muxes, and each of the 512 vector bits reaches 40 mux inputs. In
+run full2 global routing ended with no overflow on any layer (34.4% of the M2
+to M7 tracks, M3 the fullest at 52.9%), and detailed routing reached zero
+violations in nine passes. The routed bands stand at 59.5% (north), 59.8%
+(middle) and 58.9% (south) against the 60% limit. The crossbar's registers (S5
+snapshot) hold +9.9 ps of setup at SS and +8.7 ps of hold at FF. The middle
+band has 0.2 points left, so logic or hold buffers added there will cross the
+limit.
+
+Template read against the snapshot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The template word is addressed at S4, read from the four template RAMs
+together, registered at the end of S5, rewritten in S6 and merged with the
+snapshot into the copy header at S7. The copy header leaves in the same cycle
+as its original, 9 cycles after the vector enters, which is 3 cycles inside the
+budget of 12 (every bench run of the full2 sign-off). The table gives the worst
+slack of each step in run full2.
+
+===========================================  ==============  =============
+Path                                         Setup, SS (ps)  Hold, FF (ps)
+===========================================  ==============  =============
+S4 registers into the template RAMs          +122.7          +34.4
+template RAMs into the S6 template register  +518.4          +159.8
+field rewrite (S6)                           +236.7          +8.1
+snapshot crossbar (S4)                       +9.9            +8.7
+copy header assembly (S7)                    +660.9          +9.9
+copy_* ports                                 +252.5          +42.5
+===========================================  ==============  =============
+
+The template read has about half a cycle to spare, and the snapshot is the
+tighter of the two paths. The first two rows pass through the RAMs, whose views
+are typical only, and are estimates.
+
+Repair and hold buffers in the fixed outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reduced cell list takes out the hold buffers (HB1xp67 to HB4xp67), the
+fractional drives and the larger AOI and OAI gates, so repair builds from
+larger cells in the outline fixed at RTL freeze. In run full2, repair to a hold
+margin of 10 ps inserted 8,718 hold buffers (7,858 after the clock tree and 860
+after global routing), and the block holds 56,989 placed cells against the
+50,000 planned. Run full1, with a margin of 2 ps, had 2,229 hold buffers and
+50,217 cells. The cell area is 8,106 um2 and the routed utilization 59.4%
+(55.9% at floorplan), in the unchanged core of 153.792 x 231.120 um. Setup
+holds +3.6 ps at SS (state update loop) and hold +2.2 ps at FF. With every band
+within 1.1 points of its limit, the hold margin is the first place to win back
+room.
