@@ -149,10 +149,14 @@ check-reset:
 check-scan:
 	$(PYTHON_EXE) scripts/checks/scan_shift.py $(CHECK_ODB)
 
-# the whole sign-off: every stage to GDS, the signoff command, then the project's own scripts
+# the whole sign-off: every stage to GDS, the hand-off views, the signoff command, then the project's own scripts
 .PHONY: signoff
 signoff: $(STAMPS)/final.done
 	status=0; \
+	$(MAKE) views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR)/egress_mirror || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks integration-check || status=1; \
 	exit $$status
+
+# hand-off views
+include flow/views.mk
