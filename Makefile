@@ -83,7 +83,8 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	touch $@
 
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
-	rm -f $(RESULTS)/5_4_eco.odb
+	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.spef
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	touch $@

@@ -3,11 +3,8 @@ load_design 5_route_drt.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 lassign $::env(CORNERS) slow fast
 
-# extracted parasitics
+# extracted parasitics, from flow/hooks/eco_extract.tcl
 # the rules give one corner, so both scenes read the same file
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
 foreach scene $::env(CORNERS) {
   read_spef -corner $scene $::env(RESULTS_DIR)/5_4_eco.spef
 }
