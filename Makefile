@@ -11,10 +11,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_DIR) -f $(FLOW_HOME)/Makefile \
 synth_inputs = $(wildcard rtl/*.sv) constraints/func.sdc flow/config.mk flow/synth_report.tcl build/lib/inputs.sha256
 cts_inputs = flow/hooks/post_cts.tcl $(wildcard flow/hooks/cts_*.tcl) constraints/func.sdc
 route_inputs = $(wildcard flow/hooks/route_*.tcl)
-eco_inputs = $(wildcard flow/hooks/eco_*.tcl)
+eco_inputs = flow/hooks/eco_extract.tcl flow/hooks/eco_vt.tcl
 final_inputs = $(wildcard flow/hooks/final_*.tcl)
 physical_inputs = flow/config.mk flow/hooks.mk \
-  $(filter-out $(cts_inputs) $(route_inputs) $(eco_inputs) $(final_inputs),$(wildcard flow/hooks/*))
+  $(filter-out $(cts_inputs) $(route_inputs) $(wildcard flow/hooks/eco_*.tcl) $(final_inputs),$(wildcard flow/hooks/*))
 
 .PHONY: libs synth floorplan place cts grt route eco final ci-flow clean FORCE
 
@@ -89,6 +89,13 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	touch $@
 
+# hold buffers in front of the register inputs that the swaps leave short, routed in place; a trial on
+# run full3 had not converged when it was stopped, so this step is not yet part of make signoff
+.PHONY: eco-buffers
+eco-buffers: $(STAMPS)/eco.done
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) FILL_CELLS="$(FILL_CELLS)" RUN_SCRIPT=$(CURDIR)/flow/hooks/eco_buffers.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco run
+
 $(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/final.hash
 	$(ORFS) FILL_CELLS="$(FILL_CELLS)" do-finish do-gds
 	touch $@
@@ -150,12 +157,13 @@ check-reset:
 check-scan:
 	$(PYTHON_EXE) scripts/checks/scan_shift.py $(CHECK_ODB)
 
-# the whole sign-off: every stage to GDS, the hand-off views, the signoff command, then the project's own scripts
+# the whole sign-off: every stage to GDS, the hand-off views, the signoff command, then the project's own scripts;
+# SIGNOFF_ARGS=--record also rewrites runs/signoff.csv from the run
 .PHONY: signoff
 signoff: $(STAMPS)/final.done
 	status=0; \
 	$(MAKE) views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR)/egress_mirror || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR)/egress_mirror $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks integration-check || status=1; \
 	exit $$status
 

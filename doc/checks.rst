@@ -4,7 +4,10 @@ egress_mirror sign-off scripts
 egress_mirror is signed off by the ``signoff`` command together with a few
 scripts of the project in ``scripts/checks``. They cover what the command does
 not measure, which is the scan chains in shift, unknown control outputs after
-reset, cells outside the reduced library, the SLVT share and clock-path slew.
+reset, cells outside the reduced library, the SLVT share, clock-path slew and
+the clock-pin slew at the slow and fast corners. ``make integration-check``
+holds the hand-off timing models to the block, as described in
+*egress_mirror integration*.
 The floorplan and utilization rules are checked by
 ``scripts/check_floorplan.tcl``, described in *egress_mirror floorplan*.
 
@@ -22,6 +25,8 @@ Script                   Rule                                Inputs in ``make ch
 =======================  ==================================  ==============================
 clock_slew_limit.py      no clock-path slew limit is left    ``constraints/*.sdc``
                          unmeasured
+clock_tree_slew.py       register and macro clock pins at    final database, the sign-off's
+                         most 60 ps at SS and FF             SS and FF parasitics
 slvt_share.py            SLVT at most 32% of the cells       synthesized netlist, final
                                                              database
 off_list_cells.py        no cell outside the reduced         synthesized netlist, final
@@ -130,6 +135,21 @@ on ``set_max_transition -clock_path``, because such a limit must then be
 measured at every clock tree pin at each corner and mode on the final layout,
 and no script does that yet.
 
+Clock-pin slew at SS and FF
+---------------------------
+
+The sign-off holds every register and macro clock pin to 60 ps at TT. The tree
+is built to meet the same figure at the slow and fast corners, and
+``clock_tree_slew.py`` measures it there. For SS and FF, and for the func and
+shift modes, it runs one OpenROAD session with that corner's reduced
+libraries and the macro views, the final database, the sign-off's SPEF of the
+corner from ``build/signoff/egress_mirror/parasitics`` and the mode's SDC with
+propagated clocks. It reads the slew at every input pin of a sequential cell or
+macro on a clock net, which takes in register and clock-gate clock pins and
+both clock pins of each register file. The tree's own buffers are held to the
+general slew limit by the sign-off. The log of each session lists the pins
+over the limit.
+
 Bad inputs
 ----------
 
@@ -153,6 +173,12 @@ a GDS of the placed layout  AOI221xp5_ASAP7_75t_L placed, a cell of  off_list_ce
 ``slvt_heavy.v``            2 SLVT cells of 5 logic cells, 5 taps    slvt_share.py        40.0% against 32%
 ``clock_slew_limit.sdc``    a slew limit on the clock paths of       clock_slew_limit.py  the limit is found
                             core_clk
+the final database and      a register 71 um from its leaf buffer,   clock_tree_slew.py   SS fails in both modes, 18 pins
+parasitics of run full2     register files on one BUFx8 each                              over, worst 74.5 ps; FF passes
+                                                                                          at 58.0 ps
+``two_corner_model.tcl``    an FF timing model written in a session  make integration-    4,405 misses at FF on run full2,
+                            that also holds SS, so that its          check-bad-view       orig_vector setup 318.3 ps worse
+                            clock-to-output arcs are those of SS                          than the block
 the routed database with    one signal wire on M8                    check_floorplan.tcl  layers: 2 signal shapes above M7
 ``signal_wire_m8.tcl``
 ==========================  =======================================  ===================  =================================

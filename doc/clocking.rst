@@ -162,7 +162,7 @@ Chain  Clock     Flip-flops  Hops between nets    Link length
 4      core_clk  1,408       2                    2.7 mm
 5      core_clk  1,409       2                    2.6 mm
 6      core_clk  1,409       3                    3.0 mm
-7      tm_clk    303         2                    0.4 mm
+7      tm_clk    304         2                    0.4 mm
 =====  ========  ==========  ===================  ===============
 
 A chain must not end on a synchronizer's first stage. If one falls at the end

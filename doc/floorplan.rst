@@ -316,8 +316,8 @@ zero drove on scan_out[k] moves to the last flip-flop's output.
 =====  ========  ==========
 Chain  Clock     Flip-flops
 =====  ========  ==========
-0-6    core_clk  1,380 or 1,381
-7      tm_clk    303
+0-6    core_clk  1,408 or 1,409
+7      tm_clk    304
 =====  ========  ==========
 
 Floorplan check

@@ -10,24 +10,24 @@ The function, the port protocol and the reset behaviour are specified in
 *egress_mirror interface*, and the floorplan inside the block in
 *egress_mirror floorplan*.
 
-The figures below are from run full2 (frozen RTL of commit 3b394da, flow of
-commit 86044bd), measured on its final database with the sign-off's extracted
+The figures below are from run full3 (frozen RTL of commit 3b394da, flow of
+commit c26a1df), measured on its final database with the sign-off's extracted
 parasitics, and the run is named with each table. The block is not signed
-off. Run full2 left two misses, both small: a clock-pin slew of 63.1 ps
-against 60 ps on one register at TT, and a slew of up to 0.3254 ns against
-0.32 ns on 8 pins at SS.
+off. Run full3 misses hold on in_vector inputs at every corner (see Boundary
+timing). The clock-pin slew and the pin slews that run full2 missed are within
+their limits in run full3.
 
 Outline
 -------
 
 ============  ==========================================================
-Item          Value (run full2)
+Item          Value (run full3)
 ============  ==========================================================
 die           158.112 x 235.440 um (37,226 um2)
 core          153.792 x 231.120 um, 2.16 um inside the die on every side
 long edges    west and east
 32 copies     1.191 mm2
-placed cells  56,989 (10,165 scan flip-flops), 19 macros
+placed cells  51,998 (10,165 scan flip-flops), 19 macros
 ============  ==========================================================
 
 The outline has been fixed since RTL freeze.
@@ -85,7 +85,7 @@ and the functional ports keep the budgets above.
 
 The pins are placed at the die edge. M4 pins are 0.084 x 0.024 um, M6 pins
 0.070 x 0.032 um and M5 pins 0.024 x 0.084 um. The table gives the stretch of
-each group (run full2).
+each group (run full3).
 
 ===================================  =====  ======================  ====  ==============
 Pins                                 Edge   Stretch (um)            Pins  Spacing (um)
@@ -108,19 +108,40 @@ Boundary timing
 
 The slack of each port group against its budget, with extracted parasitics
 and the sign-off's derates, in the functional mode, setup at SS and hold at
-FF (run full2):
+FF (run full3):
 
 ==============  ==============  =============
 Ports           Setup, SS (ps)  Hold, FF (ps)
 ==============  ==============  =============
-in_*            +41.4           +9.2
-desc_ready      +39.9           +13.6
-orig_*          +53.0           +47.1
-copy_*          +252.5          +42.5
-desc_* outputs  +148.9          +49.8
-scan_in         +174.8          +8.9
-scan_out        +186.4          +57.7
+in_*            +41.9           -9.8
+desc_ready      +43.2           +6.0
+orig_*          +84.8           +65.2
+copy_*          +209.9          +39.9
+desc_* outputs  +144.1          +49.8
+scan_in         +182.0          +3.9
+scan_out        +190.5          +60.5
 ==============  ==============  =============
+
+Four in_vector pins miss hold at FF: in_vector[452] by 9.8 ps, in_vector[446]
+by 3.0 ps, in_vector[465] by 0.8 ps and in_vector[381] by 0.1 ps.
+in_vector[452] also misses by 1.8 ps at SS and by 5.6 ps at TT. Its path is
+the pin's input buffer alone (an RVT BUFx2), and its register's clock arrives
+15.0 ps after the mean arrival at FF.
+
+Output ports have no transition limit in Liberty, so the sign-off does not
+judge their slew. At SS with the 10 fF load, 4 of the 1,555 output ports
+exceed 0.32 ns, and the worst is orig_vector[499] at 391.5 ps (run full3).
+Each of the four is driven by a buffer placed far from its pin, so the top
+must accept these edges at its receivers.
+
+================  ===================  =========================
+Port              Transition, SS (ps)  Driver to pin (um, x + y)
+================  ===================  =========================
+orig_vector[499]  391.5                230
+orig_vector[509]  383.4                207
+scan_out[1]       374.1                266
+orig_vector[498]  368.9                165
+================  ===================  =========================
 
 Clocks
 ------
@@ -142,26 +163,27 @@ count.
 ========  ======  =========  =============  ===========  =========
 Clock     Corner  Registers  Earliest (ps)  Latest (ps)  Mean (ps)
 ========  ======  =========  =============  ===========  =========
-core_clk  SS      9,861      387.2          524.6        444.0
-core_clk  TT      9,861      278.1          374.6        318.7
-core_clk  FF      9,861      218.0          296.9        249.4
-tm_clk    SS      304        163.3          201.7        180.6
-tm_clk    TT      304        116.8          146.4        129.6
-tm_clk    FF      304        91.0           115.8        101.5
+core_clk  SS      9,861      375.7          507.6        426.2
+core_clk  TT      9,861      268.9          365.1        306.6
+core_clk  FF      9,861      210.4          287.8        240.8
+tm_clk    SS      304        165.6          207.3        183.6
+tm_clk    TT      304        118.1          150.5        131.6
+tm_clk    FF      304        91.9           118.8        102.8
 ========  ======  =========  =============  ===========  =========
 
-The figures are from run full2. A top-level register that exchanges data with
+The figures are from run full3. A top-level register that exchanges data with
 the block must be clocked at the mean arrival of its corner for the budgets
 to hold. The registers behind the ports lie closer to the mean than the whole
-tree: within 27.3 ps for core_clk and 7.5 ps for tm_clk at SS. Without the
-derates, the core_clk registers are reached at SS from 407.6 to 499.6 ps
-(mean 435.0 ps) and the tm_clk registers from 171.9 to 192.1 ps (mean
-174.8 ps). The macros are clocked about 50 ps ahead of the registers to meet
-their 50 ps hold time, and their clock pins are not counted above.
+tree: within 41.8 ps for core_clk and 9.2 ps for tm_clk at SS. Without the
+derates, the core_clk registers are reached at SS from 395.5 to 483.4 ps
+(mean 417.3 ps) and the tm_clk registers from 174.3 to 197.4 ps (mean
+177.8 ps). The macros are clocked ahead of the registers to meet their 50 ps
+hold time, on average by 45 ps on core_clk and 37 ps on tm_clk at SS, and
+their clock pins are not counted above.
 
-Each clock pin feeds two BUFx12 buffers. core_clk presents 19.2 fF, most of
+Each clock pin feeds two BUFx12 buffers. core_clk presents 18.7 fF, most of
 it the wire to the root buffer near the block centre, and tm_clk presents
-4.8 fF (run full2).
+5.3 fF (run full3).
 
 Resets
 ------
@@ -176,11 +198,11 @@ resets.
 ==========  =======================================  ==========================  ========================
 Reset       Synchronizer                             Minimum assertion           Pin to first stage, SS
 ==========  =======================================  ==========================  ========================
-core_rst_n  u_core_reset_sync, 2 stages on core_clk  3 rising edges of core_clk  +421.2 ps against 960 ps
-tm_rst_n    u_tm_reset_sync, 2 stages on tm_clk      3 rising edges of tm_clk    +661.6 ps against 909 ps
+core_rst_n  u_core_reset_sync, 2 stages on core_clk  3 rising edges of core_clk  +430.1 ps against 960 ps
+tm_rst_n    u_tm_reset_sync, 2 stages on tm_clk      3 rising edges of tm_clk    +658.8 ps against 909 ps
 ==========  =======================================  ==========================  ========================
 
-The slacks are from run full2. At power-up both resets must be low together
+The slacks are from run full3. At power-up both resets must be low together
 for at least 8 rising edges of each clock, so that the flush handshake's
 synchronizers hold known values before either reset ends. A rising edge is a
 reset edge of its domain when that domain's reset pin was low at the edge two
@@ -211,7 +233,7 @@ never mix clocks. Each chain shifts on the clock of its flip-flops, with
 scan_en and scan_mode high and both clocks at 10 ns (the shift mode). SDFH has
 only an inverted output, so a chain inverts at each stage, and a chain of odd
 length delivers its input inverted. The chains were traced on the final
-database from scan_in to scan_out (run full2).
+database from scan_in to scan_out (run full3).
 
 =====  ===========  ==========  ==============  ===============  ========
 Chain  Shift clock  Flip-flops  scan_in x (um)  scan_out x (um)  Output
@@ -256,7 +278,7 @@ the positions below are in die coordinates. VSS comes first and VDD lies
 2.6 um beyond it, 1.0 um apart. The M9 straps run
 the full core height, with VSS centred at x = 7.56 + 21.6k um and VDD at
 x = 10.16 + 21.6k um (k = 0 to 6). The M8 straps run the full core width, with
-VSS centred at y = 4.86 + 5.4k um and VDD at y = 7.46 + 5.4k um (run full2).
+VSS centred at y = 4.86 + 5.4k um and VDD at y = 7.46 + 5.4k um (run full3).
 
 The top connects to each of the seven M9 straps of each net along its whole
 length. A chip grid with M9 straps at the same pitch meets them when each copy
@@ -269,14 +291,14 @@ each M9 pin shape at the ideal supply, so the block's drop below is its own
 share, and the rest is left for the chip grid up to the block's M9 straps.
 
 ====  =======================  ======================================  ======================
-Rail  Block's drop, run full2  Worst place                             Left for the chip grid
+Rail  Block's drop, run full3  Worst place                             Left for the chip grid
 ====  =======================  ======================================  ======================
 VDD   1.64% (10.4 mV)          state RAM bank 5 at (83.3, 53.2) um     1.36% (8.5 mV)
-VSS   1.86% (11.7 mV)          macro clock buffer at (127.3, 34.0) um  1.14% (7.2 mV)
+VSS   2.37% (15.0 mV)          macro clock buffer at (127.5, 34.0) um  0.63% (3.9 mV)
 ====  =======================  ======================================  ======================
 
-The drop was computed at the power of the workload below (175.2 mW at SS,
-278 mA on each rail per copy, 8.9 A for 32 copies) and is an estimate,
+The drop was computed at the power of the workload below (173.8 mW at SS,
+276 mA on each rail per copy, 8.8 A for 32 copies) and is an estimate,
 because the macros' part of that power rests on typical-only views.
 
 Routing layers and keep-outs
@@ -290,16 +312,16 @@ and on M5 on the south edge.
 Layer   Use                         Signal wire (mm)  Global routing use
 ======  ==========================  ================  ==================
 M1      cell pins, rails            0                 0%
-M2      signals, rails              99.4              36.0%
-M3      signals                     259.2             52.9%
-M4      signals, pins               166.7             37.2%
-M5      signals, straps, scan pins  179.5             39.4%
-M6      signals, straps, pins       84.8              22.2%
-M7      signals, straps             46.0              11.5%
+M2      signals, rails              100.0             35.8%
+M3      signals                     256.2             52.3%
+M4      signals, pins               161.8             36.6%
+M5      signals, straps, scan pins  176.8             39.0%
+M6      signals, straps, pins       85.1              22.3%
+M7      signals, straps             44.2              11.5%
 M8, M9  supply pins                 0
 ======  ==========================  ================  ==================
 
-The figures are from run full2 (835.6 mm of signal wire, 776,679 vias, no
+The figures are from run full3 (824.1 mm of signal wire, 743,355 vias, no
 global routing overflow on any layer). The block routes signals on M2 to M7
 over its whole area and has its straps on M5 to M9, so the top routes no wire
 across it and reaches the supplies only through the M9 straps. The pins lie at
@@ -317,31 +339,71 @@ core_clk at 960 ps and tm_clk at 909 ps, from activity of a simulation without
 cell delays, so glitches are not counted.
 
 ===================  =====================
-Part                 Power, run full2 (mW)
+Part                 Power, run full3 (mW)
 ===================  =====================
-sequential cells     17.6
-combinational cells  19.4
-clock tree           9.4
+sequential cells     17.7
+combinational cells  18.1
+clock tree           9.3
 macros               128.7
-total                175.2
+total                173.8
 ===================  =====================
 
-Leakage is 2.8 mW, 2.5 mW of it in the macro views. The macro figure is the sum
+Leakage is 2.8 mW, 2.4 mW of it in the macro views. The macro figure is the sum
 of two parts. The macro Liberty views give 85.7 mW on the workload (57.9 mW in
 the ten register files, 12.7 mW in the four template RAMs, 11.8 mW in the four
 session RAMs and 3.4 mW in the profile RAM). To that the specification's figure
 is added for each instance, 3 mW for each 256x128 and 64x256 macro and 2 mW for
 each other, 43.0 mW for the 19 macros. The macro views are typical only, so the
-macro figure and the total are estimates. The 32 copies draw 5.61 W on this
+macro figure and the total are estimates. The 32 copies draw 5.56 W on this
 workload at SS.
 
 Views and corners
 -----------------
 
-The hand-off views are written under ``build/views/`` by ``make views``.
+The hand-off views are written to ``build/views/`` by ``make views``. The sizes
+are those of run full3.
 
-**To be filled: the file names and sizes of the GDS, LEF, Liberty (SS, TT,
-FF), netlist, SPEF and SDC views under build/views/.**
+==================================  ======================================  =============
+File                                Contents                                Size
+==================================  ======================================  =============
+egress_mirror.gds                   layout                                  99.1 MB
+egress_mirror.lef                   abstract                                361 kB
+egress_mirror.v                     final netlist                           7.2 MB
+egress_mirror_pg.v                  final netlist with VDD and VSS pins on  14.4 MB
+                                    every instance, for LVS
+egress_mirror_{SS,TT,FF}.spef       parasitics                              131.9 MB each
+egress_mirror_func.sdc              constraints, functional mode            6.0 kB
+egress_mirror_shift.sdc             constraints, shift mode                 5.0 kB
+egress_mirror_func_model.sdc        func.sdc with the clock pins undriven,  6.0 kB
+                                    from which the models are written
+egress_mirror_{SS,TT,FF}.lib        late timing model, for setup            2.1 MB each
+                                    (``read_liberty -max``)
+egress_mirror_{SS,TT,FF}_early.lib  early timing model, for hold            2.1 MB each
+                                    (``read_liberty -min``)
+==================================  ======================================  =============
+
+The GDS is the final layout with the cells of the reduced LVT and RVT
+libraries merged in. The SRAM macros have no layout in the kit, so their cells
+in the GDS are empty. The LEF obstructs M1 to M7 over the whole block. Its VDD
+and VSS pins are the M8 and M9 straps, and its signal pins lie on the edges
+and layers where they were placed. The three SPEF files hold the same
+extraction, which equals the sign-off's. The LEF and the six Liberty files are
+also committed in ``views/`` and must equal a rebuild, which the sign-off's
+rebuilt check compares. Run full3 listed no rebuilt view, so that check did
+not run on it.
+
+The timing models cover the functional mode only, and there is no shift-mode
+model. Each corner's two models are written in an OpenROAD session that loads
+that corner alone. Their delay arcs carry no derate, so the top applies the
+SDC's derates (0.95 early and 1.05 late on cells and nets). The setup and hold
+checks of the inputs already include the block's own derates. The clock pins
+take an ideal source. Every data input holds the SDC's BUFx2_ASAP7_75t_R drive
+inside the model, so the top must not apply that drive to these pins a second
+time. The outputs are tabulated around the SDC's 10 fF load. The reset inputs
+have no arc, because they are asynchronous and bounded inside the block to
+their synchronizers. scan_en and scan_mode are held low. Paths through the
+macros rest on typical-only views, so the SS and FF figures of the models
+through them are estimates.
 
 ======  ==============================  ===================  ===================
 Corner  Use                             Cell views           Macro views
@@ -356,8 +418,7 @@ writes to ``build/lib``. One extraction with the platform's rules serves all
 three corners, so the block's parasitics are the same at each. The four macro
 types (fakeram_256x64, fakeram_256x128, fakeram7_64x256, fakeregfile_128x64)
 have typical Liberty views only, and no layout. Their paths are timed with an
-early derate of 0.90 and a late derate of 1.10 at each corner, and the GDS
-holds no layout for them.
+early derate of 0.90 and a late derate of 1.10 at each corner.
 
 The following rest on the typical-only macro views and are estimates: every
 timing path that starts or ends at a macro pin (the session, profile,
@@ -378,9 +439,42 @@ The views are rebuilt from a clean checkout with the installed tools::
 
 ``make libs`` writes the reduced library set to ``build/lib``. ``make
 signoff`` builds every stage to GDS under ``build/flow`` (about 3 hours on run
-full2, with detailed routing on 8 threads and up to 26 GB), runs the sign-off
-into ``build/signoff/egress_mirror`` and then the project's own checks.
-``make views`` writes the views under ``build/views/``.
+full2, with detailed routing on 8 threads and up to 26 GB), then runs ``make
+views``, the sign-off into ``build/signoff/egress_mirror``, the project's own
+checks and ``make integration-check``. The last two commands bring the views
+up to date and repeat their check on their own, and they need the final stage
+of ``build/flow`` to exist.
 
-**To be filled: what make views reads, what make integration-check compares,
-and what each needs before it can run.**
+``make views`` reads the final database, GDS, netlist and SPEF under
+``build/flow``, the block's constraints in ``constraints/`` and the reduced
+library set in ``build/lib``, which it builds first if it is missing. Before it
+copies the GDS, it checks that egress_mirror is its one top cell and that
+every placed cell has layout except the four macro types, which must have
+none.
+
+``make integration-check`` places the block by its LEF and each corner's two
+models in a bare top with the clocks, loads, derates and budgets of the
+block's constraints. It compares every port's setup and hold slack there with
+a flat session of the block (final database, that corner's SPEF, the same
+constraints and the reduced library set). A port fails the check when the two
+differ by more than 5 ps, when it is timed on one side only, or when it is a
+reset input that a model times. A view that is missing is built first.
+
+======  =======================  ======
+Corner  Largest difference (ps)  Misses
+======  =======================  ======
+SS      1.4                      0
+TT      1.3                      0
+FF      0.5                      0
+======  =======================  ======
+
+The results are from run full3, and run full2 gave 1.3, 1.2 and 0.4 ps. The
+check's own slacks are not the sign-off's, because its sessions leave the
+clock pins undriven and read the reduced library set, so only the difference
+between block and top is judged.
+
+``make integration-check-bad-view`` shows the check failing. It writes an FF
+model in a session that also holds SS, takes it as both the late and the early
+view, and passes only if the comparison fails. On run full2 that model gave
+4,405 misses, with setup off by -318.3 ps and hold by +289.1 ps at
+orig_vector.

@@ -27,6 +27,15 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
+# hand-off views, committed from the signed layout and held to every rebuild
+[[rebuilt]]
+committed = "views/egress_mirror.lef"
+built = "build/views/egress_mirror.lef"
+
+[[rebuilt]]
+committed = "views/egress_mirror_*.lib"
+built = "build/views/egress_mirror_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -1,0 +1,115 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_4_eco.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+lassign $::env(CORNERS) slow fast
+foreach scene $::env(CORNERS) {
+  read_spef -corner $scene $::env(RESULTS_DIR)/5_4_eco.spef
+}
+
+# the port budgets count from the mean clock arrival at the registers, which the routed tree moves;
+# 5_route.sdc holds the reference register chosen after the tree, so the project's constraints are read
+# again on the routed layout, as the sign-off reads them
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# endpoints short of hold
+# a register input that the threshold swaps left under 1.5 ps of hold at the fast corner gets BUFx2 stages
+# in front of its data pin, one for each 8 ps short, while its setup slack at the slow corner keeps 40 ps
+# for each stage; run full3 left four input-port registers up to 9.8 ps short, with only an RVT
+# input buffer on the path, and this session read their slacks within 0.1 ps of the sign-off's
+set hold_target 1.5
+set stage_delay 8.0
+set stage_setup 40.0
+set fixes {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set hold [get_property $pin slack_min]
+    if { $hold eq "" || $hold >= $hold_target } {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    set stages [expr { int(ceil(($hold_target - $hold) / $stage_delay)) }]
+    if { $setup < $stages * $stage_setup } {
+      puts "eco: [get_full_name $pin] hold [format %.1f $hold] ps left, setup [format %.1f $setup] ps too short for $stages stages"
+      continue
+    }
+    lappend fixes [list $iterm $stages $hold]
+  }
+}
+
+if { [llength $fixes] == 0 } {
+  puts "eco: no register input short of hold"
+  orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
+  return
+}
+
+# netlist and placement as routed
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [$inst getLocation]
+}
+
+source $::env(FASTROUTE_TCL)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+remove_fillers
+global_route -start_incremental
+
+set touched {}
+foreach fix $fixes {
+  lassign $fix iterm stages hold
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  lassign [$iterm getAvgXY] found x y
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    lappend touched [[$iterm getNet] getName]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin_name] \
+      -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] -buffer_name eco_hold_buffer -net_name eco_hold_net
+  }
+  lappend touched [[$iterm getNet] getName]
+  puts "eco: $pin_name hold [format %.1f $hold] ps, $stages BUFx2 stages"
+}
+
+# legalise the new cells only
+set locked {}
+foreach inst [$block getInsts] {
+  if { [dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# wires of the touched nets only
+set nets [lsort -unique $touched]
+foreach name $nets {
+  set wire [[$block findNet $name] getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $fixes] endpoints, [llength $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
