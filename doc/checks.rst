@@ -191,27 +191,31 @@ database of run full1.
 Results
 -------
 
-``make checks`` on run full2 (final database of 138,680 instances with fillers,
-taps and macros, 10,165 scan flip-flops; GDS; synthesized netlist), run by
-``make signoff``, all pass.
+``make checks`` and ``make integration-check`` on run full3 (final database
+with 10,165 scan flip-flops and 51,998 placed cells; GDS; synthesized
+netlist), run by ``make signoff`` at commit c26a1df, all pass.
 
 ======================  ============================================================
 Script                  Result
 ======================  ============================================================
 clock_slew_limit.py     pass, no clock-path limit in either SDC
-slvt_share.py           pass, no SLVT cell (synthesized 43,323 cells, final 56,989)
+clock_tree_slew.py      pass, worst 45.8 ps at SS and 36.0 ps at FF in both modes,
+                        no pin of 10,216 over 60 ps
+slvt_share.py           pass, no SLVT cell (synthesized 43,323 cells, final 51,998)
 off_list_cells.py       pass on the synthesized netlist, the final database and the
-                        GDS (138,680 instances of 135 cells)
-check_floorplan.tcl     pass; bands 59.5%, 59.8% and 58.9%
+                        GDS
+check_floorplan.tcl     pass; bands 59.1%, 58.2% and 58.2%
 reset_outputs.py        pass on the RTL, the synthesized and the final netlist in
                         all four phases
 scan_shift.py           pass, chains 0 to 6 of 1,408 or 1,409 flip-flops, chain 7
                         of 304
+integration check       pass, largest port difference 1.4 ps (SS), 1.3 ps (TT) and
+                        0.5 ps (FF)
 ======================  ============================================================
 
-The whole of ``make checks`` took about 6 minutes on run full1. check_floorplan.tcl first
-failed on the final database, because its layers rule read routed wires through
-a call that dbWire does not have. It now decodes each wire, passed on the
-final database and failed on the bad database above.
+check_floorplan.tcl first failed on the final database of run full1, because
+its layers rule read routed wires through a call that dbWire does not have.
+It now decodes each wire, passed on the final database and failed on the bad
+database above.
 
-The netlists of run full2 are synthesized from the frozen RTL.
+The netlists of run full3 are synthesized from the frozen RTL.

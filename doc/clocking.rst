@@ -104,7 +104,7 @@ Setup and hold are repaired at the slow and the fast corner after the tree,
 with hold repaired 2 ps past zero, and both are repaired again after global
 routing. No repair follows detailed routing.
 
-Most hold buffers sit on the in_ ports. An input delay counted from a
+Most hold buffers sit on the ``in_*`` ports. An input delay counted from a
 reference register takes the late derate on the capturing register's clock
 and the early derate on the reference's, with no credit for the path they
 share, so at the fast corner each in_ port needs 10 to 25 ps more than its

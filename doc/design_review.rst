@@ -158,5 +158,26 @@ that covers it.
        costs several hundred buffers (2,229 at 2 ps, 8,718 at 10 ps).
      - minor
      - Hold margin of 5 ps in the flow; the threshold-swap ECO after routing
-       takes the endpoints that extraction leaves short.
+       takes the endpoints that extraction leaves short. Run full3 needed
+       3,729 buffers, and the swaps closed every endpoint but those of
+       row 19.
      - runs full1, full2 and full3
+   * - 19
+     - The routed tree moves both an input register's clock and the
+       register that the port budgets count from. Four input registers on
+       one leaf of the gated input-stage clock end up to 9.8 ps short of hold
+       at FF, and each path holds only an RVT input buffer, which no
+       threshold swap can slow.
+     - serious
+     - Open. Buffers in front of such inputs, routed in place after the
+       swaps (``make eco-buffers``), are on trial; the miss is listed as
+       pending.
+     - run full3, run ecob
+   * - 20
+     - The ECO session extracted parasitics and then wrote the database.
+       Extraction orders the routed wires again, the router's patches were
+       lost from the DEF, and the GDS lacked 13 M2 shapes, which failed
+       LVS.
+     - serious
+     - Extraction runs in a session of its own that writes only the SPEF.
+     - run full3 (first and second sign-off runs)

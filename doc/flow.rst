@@ -72,24 +72,25 @@ changes. The Makefile keeps the SHA-256 of each stage's inputs in
 ``build/flow/stamps`` and rewrites that file only when a hash differs, so a
 new file date alone never starts a stage.
 
-==================  ==============================  ===========================
-Target              ORFS steps                      Inputs hashed
-==================  ==============================  ===========================
-``make libs``       none (``make_libs.py``)         kit files, the script
-``make synth``      1_1, 1_2 yosys, 1_synth         RTL, ``func.sdc``,
-                                                    ``config.mk``, library stamp
-``make floorplan``  2_1 to 2_4, 2_floorplan         ``config.mk``, ``hooks.mk``,
-                                                    floorplan hooks
-``make ci-flow``    3_1 to 3_3, global placement    as floorplan
-``make place``      3_4 resize, 3_5 detailed        as floorplan
-``make cts``        4_1, 4_cts                      ``post_cts.tcl``, ``func.sdc``
-``make grt``        5_1 global route and repair     as cts, route hooks
-``make route``      5_2 detailed, 5_3 fill, 5_route as grt
-``make eco``        5_4 threshold swaps             ``eco_vt.tcl``
-``make final``      6_1 fill, 6_report, GDS merge   final hooks
+==================  ================================  ===========================
+Target              ORFS steps                        Inputs hashed
+==================  ================================  ===========================
+``make libs``       none (``make_libs.py``)           kit files, the script
+``make synth``      1_1, 1_2 yosys, 1_synth           RTL, ``func.sdc``,
+                                                      ``config.mk``, library stamp
+``make floorplan``  2_1 to 2_4, 2_floorplan           ``config.mk``, ``hooks.mk``,
+                                                      floorplan hooks
+``make ci-flow``    3_1 to 3_3, global placement      as floorplan
+``make place``      3_4 resize, 3_5 detailed          as floorplan
+``make cts``        4_1, 4_cts                        ``post_cts.tcl``, ``func.sdc``
+``make grt``        5_1 global route and repair       as cts, route hooks
+``make route``      5_2 detailed, 5_3 fill, 5_route   as grt
+``make eco``        5_4 extraction, swaps             ``eco_extract.tcl``,
+                                                      ``eco_vt.tcl``
+``make final``      6_1 fill, 6_report, GDS merge     final hooks
 ``make clean``      removes ``build/flow`` and
                     ``build/lib``
-==================  ==============================  ===========================
+==================  ================================  ===========================
 
 Every stage also depends on the one before it. Tool runs use four threads
 (``NUM_CORES``), except detailed routing, which uses eight
@@ -180,7 +181,10 @@ Repair after routing
   ``flow/hooks/eco_vt.tcl`` starts from the routed database as the router
   left it (``5_route_drt.odb``, kept by ``make route``) and reads parasitics
   extracted by OpenRCX with the platform's rules, which gave the same worst
-  slacks as sign-off on run full1. A path short of 2 ps of hold at the fast
+  slacks as sign-off on run full1. The extraction runs first, in a session of
+  its own (``flow/hooks/eco_extract.tcl``) that writes only the SPEF, because
+  extraction orders the routed wires again, and a database written after it
+  lost the router's patches and failed LVS on run full3. A path short of 2 ps of hold at the fast
   corner gets one LVT cell raised to RVT in each pass, the latest cell with
   at least 40 ps of setup slack, and a path short of 2 ps of setup at the
   slow corner gets an RVT cell lowered to LVT that keeps 10 ps of hold. The
@@ -191,12 +195,22 @@ Repair after routing
   session. Slacks read in the same session after the swaps are stale, so the
   script reports only the routed state and the counts.
 
+  ``make eco-buffers`` (``flow/hooks/eco_buffers.tcl``) is on trial and not
+  yet part of ``make signoff``. It reads the database after the swaps with
+  the project's constraints, puts BUFx2 stages in front of each register
+  input still under 1.5 ps of hold at the fast corner, legalizes only the new
+  cells, destroys the wires of the changed nets and routes again in place. On
+  run full3 (8 inputs, 9 buffers, 17 nets) the router kept the other wires and
+  ended its first pass with 335 violations, but each pass visits the whole
+  die in about 13 minutes, and the trial was stopped in its second pass.
+
   Moving cells or adding buffers after routing was tried first, with
   ``global_route -start_incremental`` and ``-end_incremental`` around the
   repair and a detailed route of the changed nets. The router then assigned
   tracks for every net again, opened with over a million violations and
   crashed, so slew, clock edges and port buffers are repaired before
-  routing instead.
+  routing instead. That session had also extracted parasitics before its
+  edits, which orders the routed wires again and is the likely cause.
 
 Metrics reports are skipped at every stage (``SKIP_REPORT_METRICS``) to save
 time.

@@ -389,8 +389,8 @@ and VSS pins are the M8 and M9 straps, and its signal pins lie on the edges
 and layers where they were placed. The three SPEF files hold the same
 extraction, which equals the sign-off's. The LEF and the six Liberty files are
 also committed in ``views/`` and must equal a rebuild, which the sign-off's
-rebuilt check compares. Run full3 listed no rebuilt view, so that check did
-not run on it.
+rebuilt check compares. The committed files are those of run full3, and the
+sign-off run with ``--record`` on that layout passed the check (7 items).
 
 The timing models cover the functional mode only, and there is no shift-mode
 model. Each corner's two models are written in an OpenROAD session that loads

@@ -95,3 +95,135 @@ Hold buffers
   Extraction after routing took 7.8 ps from the worst endpoint of full2.
   The margin is now 5 ps, and the threshold swaps after routing take up the
   endpoints that extraction leaves short.
+
+Run
+---
+
+The checkout was cloned at 1fbda5a and ``make signoff`` started at once. Two
+earlier clones of the same run (fe5e70b and 8fb992a) were stopped before their
+clock tree, when the split-buffer and register-file findings above came in.
+Each stage's wall time on this machine, NUM_CORES 4 and 8 routing threads:
+
+=================================  ==========
+Stage                              Wall time
+=================================  ==========
+libraries and synthesis            1 min 17 s
+floorplan                          35 s
+global placement                   4 min 30 s
+resize and detailed placement      1 min 13 s
+clock tree and repair              5 min 5 s
+global route and repair            16 min 19 s
+detailed route (8 passes, 26 GB)   2 h 0 min
+ECO (extraction and swaps)         1 min 35 s
+final and GDS                      4 min 6 s
+views                              6 min 7 s
+sign-off run, checks, views check  24 min
+=================================  ==========
+
+The clock tree step reported::
+
+   clock tree: 177 distant registers on 49 new leaf buffers
+   clock tree: 1 delay buffers raised to BUFx4f
+   clock tree: 0 leaf nets keep a register over 30 um from their driver
+   [INFO RSZ-0032] Inserted 3426 hold buffers.
+
+Global routing repaired 186 slew violations with 244 buffers at the 35%
+margin, inserted 303 hold buffers, and ended with no overflow (34.1% of the
+M2 to M7 tracks) and +25.9 ps of setup on its estimate. Detailed routing
+reached zero violations in its eighth pass::
+
+   violations after each pass: 40497 14688 13277 1176 100 23 23 0
+
+The ECO read -3.7 ps of setup and -7.6 ps of hold on the routed database and
+made 126 LVT-to-RVT swaps and one RVT-to-LVT swap.
+
+ECO database and LVS
+  The first sign-off run failed LVS (gds/wires: 13 wires, vias or pins of
+  the database missing from the GDS, all on M2). The ECO session had
+  extracted parasitics and then written the database, and extraction orders
+  the routed wires again: the DEF written from that database held 2,226
+  patch rectangles against 109,926 in the router's own. Extraction now runs
+  in a session of its own (``flow/hooks/eco_extract.tcl``) that writes only
+  the SPEF, and the swap session reads the routed database afresh (commit
+  c26a1df). The checkout was brought to that commit and ``make signoff``
+  run again. It redid the ECO stage, the final stage, the views, the sign-off
+  and the scripts. The swaps were the same, and the final DEF kept all 109,926
+  patches. That sign-off run and the one with ``--record`` on the same
+  layout (commit acbf790) both passed LVS and DRC.
+
+Results
+-------
+
+``signoff run --record`` on the layout of full3 read SIGNOFF OPEN: 27 checks
+passed, slack open. Every project script passed, as did
+``make integration-check`` (largest port difference 1.4, 1.3 and 0.5 ps at SS,
+TT and FF).
+
+=======================  ==========================  ============================
+Figure                   full2                       full3
+=======================  ==========================  ============================
+setup, SS / TT / FF      +3.6 / +146.4 / +195.2 ps   +9.2 / +150.8 / +212.0 ps
+hold, SS / TT / FF       +8.1 / +5.7 / +2.2 ps       -1.8 / -5.6 / -9.8 ps (miss)
+clock-pin slew, TT       63.1 ps (miss)              38.4 ps
+clock-pin slew, SS / FF  74.5 / 58.0 ps (own check)  45.8 / 36.0 ps (own check)
+worst slew, SS           0.3254 ns (miss)            0.2941 ns
+port skew, core_clk, SS  27.3 ps                     41.8 ps
+static drop VDD / VSS    1.64% / 1.86%               1.64% / 2.37%
+router violations, DRC   0, 0                        0, 0
+hold buffers             8,718                       3,729
+placed cells             56,989                      51,998
+cell area                8,106 um2                   7,803 um2
+utilization, routed      59.4%                       58.5%
+bands, routed (N/M/S)    59.5/59.8/58.9%             59.1/58.2/58.2%
+wire length              835.6 mm                    824.1 mm
+power, workload at SS    175.2 mW                    173.8 mW
+=======================  ==========================  ============================
+
+The hold buffers by class, from ``scripts/hold_buffers.tcl`` on each final
+database:
+
+==========================  =======  =======
+class                       full2    full3
+==========================  =======  =======
+vector delay line           3,412    991
+input ports                 2,008    1,814
+copy path                   1,603    332
+scan shift hops             1,217    281
+input stage                 393      260
+other                       85       51
+total                       8,718    3,729
+==========================  =======  =======
+
+The hops of the delay line, the copy path and the scan chains sat within a
+few ps of their limit, and most of them cleared at the 5 ps margin. The input
+ports changed little: each needs its buffers for the hold time itself, since
+its budget starts at the mean clock arrival. The middle and south bands gained 1.6
+and 0.7 points of room; the north band, where the profile and template RAMs
+leave the least room for logic, gained only 0.4 and stands 0.9 points under
+its limit.
+
+Hold miss at the input registers
+  Four input registers miss hold, all at the west edge and all on one leaf
+  of the gated input-stage clock::
+
+     fail hold/func/FF: -0.009801 ns (at least 0), in_vector[452] to
+       u_input_stage.s0_vector[452]$_DFF_P_/D; 4 of 22222 endpoints miss, by 0.01368 ns in all
+
+  Each path is the port and its BUFx2_ASAP7_75t_R input buffer, 34 ps at FF,
+  into a register whose clock arrives 31 ps after the reference register that
+  the sign-off takes for the mean arrival (255.8 against 224.9 ps at FF). The
+  flow had repaired these paths to 5 ps against the reference register chosen
+  after the clock tree, and the routed tree moved both. The input buffer is
+  already RVT, so the threshold swaps had nothing to slow.
+
+  ``flow/hooks/eco_buffers.tcl`` (``make eco-buffers``) reads the routed
+  database after the swaps with the project's constraints, which choose the
+  reference register again as the sign-off does, and read the four slacks
+  within 0.1 ps of the sign-off's. It put one or two BUFx2_ASAP7_75t_R in front
+  of each register input under 1.5 ps (8 inputs, 9 buffers), legalized only
+  the new cells, destroyed the wires of the 17 changed nets and routed again.
+  Unlike the buffer ECO of run eco1, it kept the router's wires, and the first
+  pass ended with 335 violations against 40,497 for a full route. Every pass
+  still visits the whole die at about 13 minutes a pass, so the run (ecob)
+  was stopped in its second pass, and the step is not yet part of
+  ``make signoff``. The miss stands in signoff/pending.

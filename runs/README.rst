@@ -129,6 +129,26 @@ decided something are beside this table.
      - 0 (router), 0 (DRC check)
      - 153.792 x 231.120
      - 06-closure
+   * - full3
+     - 1fbda5a (clean checkout) to detailed route, c26a1df from the ECO stage on
+     - GDS, whole sign-off run; hold misses by 9.8 ps at FF on four input registers
+     - ``+9.2``
+     - 0
+     - ``-9.8`` (FF)
+     - 0
+     - 0 (router), 0 (DRC check)
+     - 153.792 x 231.120
+     - 07-full3
+   * - ecob
+     - routed database of full3 after the swaps, acbf790
+     - buffering ECO of 8 register inputs, detailed route stopped by hand in its second pass
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 335 (router) after the first pass
+     - 153.792 x 231.120
+     - 07-full3
 
 runs/signoff.csv holds the main figures of the last recorded sign-off run. It
 is written by ``signoff run signoff/egress_mirror.toml --record`` and read by
