@@ -201,8 +201,9 @@ Repair after routing
   input still under 1.5 ps of hold at the fast corner, legalizes only the new
   cells, destroys the wires of the changed nets and routes again in place. On
   run full3 (8 inputs, 9 buffers, 17 nets) the router kept the other wires and
-  ended its first pass with 335 violations, but each pass visits the whole
-  die in about 13 minutes, and the trial was stopped in its second pass.
+  ended its first two passes with 335 and 279 violations, but each pass visits
+  the whole die in 13 to 16 minutes, and the trial was stopped in its third
+  pass.
 
   Moving cells or adding buffers after routing was tried first, with
   ``global_route -start_incremental`` and ``-end_incremental`` around the

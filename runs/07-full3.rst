@@ -224,6 +224,8 @@ Hold miss at the input registers
   the new cells, destroyed the wires of the 17 changed nets and routed again.
   Unlike the buffer ECO of run eco1, it kept the router's wires, and the first
   pass ended with 335 violations against 40,497 for a full route. Every pass
-  still visits the whole die at about 13 minutes a pass, so the run (ecob)
-  was stopped in its second pass, and the step is not yet part of
+  still visits the whole die at 13 to 16 minutes a pass. A first trial was
+  stopped in its second pass. A second trial of the same script, run while
+  the records were written, ended its first two passes with 335 and 279
+  violations and was stopped in its third, so the step is not yet part of
   ``make signoff``. The miss stands in signoff/pending.

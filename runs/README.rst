@@ -141,12 +141,12 @@ decided something are beside this table.
      - 07-full3
    * - ecob
      - routed database of full3 after the swaps, acbf790
-     - buffering ECO of 8 register inputs, detailed route stopped by hand in its second pass
+     - buffering ECO of 8 register inputs, detailed route stopped by hand (twice, in its second and third pass)
      - ``-``
      - ``-``
      - ``-``
      - ``-``
-     - 335 (router) after the first pass
+     - 335 and 279 (router) after the first two passes
      - 153.792 x 231.120
      - 07-full3
 
