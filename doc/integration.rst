@@ -438,8 +438,8 @@ The views are rebuilt from a clean checkout with the installed tools::
    make integration-check
 
 ``make libs`` writes the reduced library set to ``build/lib``. ``make
-signoff`` builds every stage to GDS under ``build/flow`` (about 3 hours on run
-full2, with detailed routing on 8 threads and up to 26 GB), then runs ``make
+signoff`` builds every stage to GDS under ``build/flow`` (about 3 hours on runs
+full2 and full3, with detailed routing on 8 threads and up to 26 GB), then runs ``make
 views``, the sign-off into ``build/signoff/egress_mirror``, the project's own
 checks and ``make integration-check``. The last two commands bring the views
 up to date and repeat their check on their own, and they need the final stage

@@ -131,7 +131,7 @@ decided something are beside this table.
      - 06-closure
    * - full3
      - 1fbda5a (clean checkout) to detailed route, c26a1df from the ECO stage on
-     - GDS, whole sign-off run; hold misses by 9.8 ps at FF on four input registers
+     - GDS, whole sign-off run twice (the first failed LVS on the ECO's database); hold misses by 9.8 ps at FF on four input registers
      - ``+9.2``
      - 0
      - ``-9.8`` (FF)

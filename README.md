@@ -76,7 +76,7 @@ with band capacities and spaced RAM stacks, the power grid with its
 register-file straps, scan in eight chains stitched by clock branch, the
 clock trees, routing to GDS with no violation, setup at every corner in both
 modes, the clock-pin and pin slews, the threshold-swap ECO stage run through
-`make` in a clean checkout, the hand-off views with their integration check,
+`make` in the checkout of run full3, the hand-off views with their integration check,
 the integration manual (doc/integration.rst), and the project's own scripts
 on the final netlist and GDS (doc/checks.rst, all pass).
 
