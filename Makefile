@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_DIR) -f $(FLOW_HOME)/Makefile \
 synth_inputs = $(wildcard rtl/*.sv) constraints/func.sdc flow/config.mk flow/synth_report.tcl build/lib/inputs.sha256
 cts_inputs = flow/hooks/post_cts.tcl $(wildcard flow/hooks/cts_*.tcl) constraints/func.sdc
 route_inputs = $(wildcard flow/hooks/route_*.tcl)
-eco_inputs = flow/hooks/eco_extract.tcl flow/hooks/eco_vt.tcl
+eco_inputs = flow/hooks/eco_extract.tcl flow/hooks/eco_vt.tcl flow/hooks/eco_buffers.tcl constraints/func.sdc
 final_inputs = $(wildcard flow/hooks/final_*.tcl)
 physical_inputs = flow/config.mk flow/hooks.mk \
   $(filter-out $(cts_inputs) $(route_inputs) $(wildcard flow/hooks/eco_*.tcl) $(final_inputs),$(wildcard flow/hooks/*))
@@ -82,19 +82,18 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb
 	touch $@
 
+# threshold swaps, then hold buffers in front of any register input that the swaps leave short, routed
+# in place (flow/hooks/eco_buffers.tcl); that step leaves the layout as it is when no input is short,
+# and writes nothing when its route ends with violations, so the swapped layout goes on
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
-	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.spef
+	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.spef $(RESULTS)/5_5_eco.odb
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	touch $@
-
-# hold buffers in front of the register inputs that the swaps leave short, routed in place; a trial on
-# run full3 had not converged when it was stopped, so this step is not yet part of make signoff
-.PHONY: eco-buffers
-eco-buffers: $(STAMPS)/eco.done
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) FILL_CELLS="$(FILL_CELLS)" RUN_SCRIPT=$(CURDIR)/flow/hooks/eco_buffers.tcl \
 	  RUN_LOG_NAME_STEM=5_5_eco run
+	if [ -f $(RESULTS)/5_5_eco.odb ]; then cp $(RESULTS)/5_5_eco.odb $(RESULTS)/5_route.odb; \
+	  else cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; fi
+	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/final.hash
 	$(ORFS) FILL_CELLS="$(FILL_CELLS)" do-finish do-gds

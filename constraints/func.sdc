@@ -28,9 +28,19 @@ source /opt/signoff/sdc.tcl
 set core_boundary [at_mean_arrival core_clk]
 set tm_boundary [at_mean_arrival tm_clk]
 
+# input hold budget
+# the specification's minimum input delay is 0. The flow repairs hold on estimated parasitics, and on run
+# full3 the input-port paths (a port and its buffers into a register) read up to 14.8 ps worse at FF after
+# extraction than the repair had left them, while their setup keeps over 400 ps; the flow therefore sets
+# FLOW_INPUT_HOLD_MARGIN and repairs them against an earlier minimum delay. Sign-off and the views read 0.
+set input_min_delay 0
+if {[info exists ::env(FLOW_INPUT_HOLD_MARGIN)]} {
+  set input_min_delay [expr {-$::env(FLOW_INPUT_HOLD_MARGIN)}]
+}
+
 # header vector from match-action, west
 set_input_delay {*}$core_boundary -max 384 [get_ports in_*]
-set_input_delay {*}$core_boundary -min 0 [get_ports in_*]
+set_input_delay {*}$core_boundary -min $input_min_delay [get_ports in_*]
 
 # original vector to the deparser, east
 set_output_delay {*}$core_boundary -max 430 [get_ports orig_*]
@@ -45,18 +55,18 @@ set descriptor_outputs [get_ports {desc_valid desc_orig[*] desc_copy[*] desc_cop
 set_output_delay {*}$tm_boundary -max 500 $descriptor_outputs
 set_output_delay {*}$tm_boundary -min 0 $descriptor_outputs
 set_input_delay {*}$tm_boundary -max 500 [get_ports desc_ready]
-set_input_delay {*}$tm_boundary -min 0 [get_ports desc_ready]
+set_input_delay {*}$tm_boundary -min $input_min_delay [get_ports desc_ready]
 
 # scan, south
 # chains 0 to 6 run on core_clk and chain 7 on tm_clk, each with half a period on either side of its ports
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_boundary -max 480 $core_scan_in
-set_input_delay {*}$core_boundary -min 0 $core_scan_in
+set_input_delay {*}$core_boundary -min $input_min_delay $core_scan_in
 set_output_delay {*}$core_boundary -max 480 $core_scan_out
 set_output_delay {*}$core_boundary -min 0 $core_scan_out
 set_input_delay {*}$tm_boundary -max 454 [get_ports {scan_in[7]}]
-set_input_delay {*}$tm_boundary -min 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$tm_boundary -min $input_min_delay [get_ports {scan_in[7]}]
 set_output_delay {*}$tm_boundary -max 454 [get_ports {scan_out[7]}]
 set_output_delay {*}$tm_boundary -min 0 [get_ports {scan_out[7]}]
 if {[info exists ::env(TEST_PINS_FREE)]} {

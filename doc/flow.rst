@@ -195,15 +195,19 @@ Repair after routing
   session. Slacks read in the same session after the swaps are stale, so the
   script reports only the routed state and the counts.
 
-  ``make eco-buffers`` (``flow/hooks/eco_buffers.tcl``) is on trial and not
-  yet part of ``make signoff``. It reads the database after the swaps with
-  the project's constraints, puts BUFx2 stages in front of each register
-  input still under 1.5 ps of hold at the fast corner, legalizes only the new
-  cells, destroys the wires of the changed nets and routes again in place. On
-  run full3 (8 inputs, 9 buffers, 17 nets) the router kept the other wires and
-  ended its first two passes with 335 and 279 violations, but each pass visits
-  the whole die in 13 to 16 minutes, and the trial was stopped in its third
-  pass.
+  The stage then runs ``flow/hooks/eco_buffers.tcl``. It reads the database
+  after the swaps with the project's constraints (without the flow's earlier
+  minimum input delay, so with the specification's budgets), and edits the
+  layout only if some register input is under 0.5 ps of hold at the fast
+  corner. It then puts BUFx2 stages in front of each register input under
+  1.5 ps, legalizes only the new cells, destroys the wires of the changed
+  nets and routes again in place. A route that ends with violations is not
+  kept: the script writes nothing, and make carries the swapped layout on.
+  On run full3 (8 inputs, 9 buffers, 17 nets) a trial of it kept the other
+  wires and ended its first two router passes with 335 and 279 violations;
+  those passes rip up and route every gcell of the die (13 to 16 minutes
+  each), and the trial was stopped in its third pass, before the passes that
+  repair only around violations.
 
   Moving cells or adding buffers after routing was tried first, with
   ``global_route -start_incremental`` and ``-end_incremental`` around the

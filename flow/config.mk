@@ -112,6 +112,12 @@ export CLOCK_MACRO_FEED = 100
 # the 0.32 ns limit lay between 0.230 and 0.240 ns (repaired to 0.24 at a 25% margin), and no pin
 # estimated at 0.208 ns or less extracted over 0.295 ns, so repair aims at 0.208 ns
 export HOLD_SLACK_MARGIN = 5
+# input ports: on run full3 the paths from a data input through its buffers into a register read up to
+# 14.8 ps worse at FF at sign-off than the repair at global route had left them (u_input_stage.s0_vector[452]:
+# at least +5 ps repaired, -9.8 ps signed off), and the threshold swaps can't slow an RVT buffer; the SDC
+# moves those ports' minimum input delay 15 ps earlier in the flow, so they are repaired to 20 ps, about
+# 470 paths below that on full3 at FF; sign-off and the views keep the specification's 0
+export FLOW_INPUT_HOLD_MARGIN = 15
 export SETUP_SLACK_MARGIN = 25
 export SLEW_MARGIN = 35
 export CAP_MARGIN = 20

@@ -16,8 +16,9 @@ VIEW_FILES = $(VIEWS_DIR)/egress_mirror.gds $(VIEWS_DIR)/egress_mirror.v $(VIEWS
   $(VIEWS_DIR)/egress_mirror.lef $(VIEWS_DIR)/egress_mirror_func.sdc $(VIEWS_DIR)/egress_mirror_shift.sdc \
   $(VIEW_MODEL_SDC) $(VIEW_SPEF) $(VIEW_LIBERTY)
 
-# the functional SDC leaves the test pins free when the flow's TEST_PINS_FREE is set
-VIEW_ENVIRONMENT = env -u TEST_PINS_FREE FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) \
+# the functional SDC leaves the test pins free when the flow's TEST_PINS_FREE is set, and repairs the input
+# ports to an earlier minimum delay when FLOW_INPUT_HOLD_MARGIN is set; the views take neither
+VIEW_ENVIRONMENT = env -u TEST_PINS_FREE -u FLOW_INPUT_HOLD_MARGIN FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) \
   LIBRARY_DIR=$(VIEW_LIBRARY_DIR) VIEW_ODB=$(VIEW_ODB)
 
 # $(1) variables, $(2) script, $(3) log; a failed session shows the end of its log

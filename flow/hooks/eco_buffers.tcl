@@ -11,6 +11,9 @@ foreach scene $::env(CORNERS) {
 # the port budgets count from the mean clock arrival at the registers, which the routed tree moves;
 # 5_route.sdc holds the reference register chosen after the tree, so the project's constraints are read
 # again on the routed layout, as the sign-off reads them
+# the flow's earlier minimum input delay (FLOW_INPUT_HOLD_MARGIN) is left out, so that this stage judges
+# the specification's budgets as the sign-off does
+unset -nocomplain ::env(FLOW_INPUT_HOLD_MARGIN)
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
@@ -21,10 +24,14 @@ set block [ord::get_db_block]
 # in front of its data pin, one for each 8 ps short, while its setup slack at the slow corner keeps 40 ps
 # for each stage; run full3 left four input-port registers up to 9.8 ps short, with only an RVT
 # input buffer on the path, and this session read their slacks within 0.1 ps of the sign-off's
+# the stage edits the layout only when some register input is under 0.5 ps, and then mends every input
+# under 1.5 ps
+set hold_trigger 0.5
 set hold_target 1.5
 set stage_delay 8.0
 set stage_setup 40.0
 set fixes {}
+set worst_hold ""
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isSequential] } {
     continue
@@ -38,6 +45,9 @@ foreach inst [$block getInsts] {
     if { $hold eq "" || $hold >= $hold_target } {
       continue
     }
+    if { $worst_hold eq "" || $hold < $worst_hold } {
+      set worst_hold $hold
+    }
     set setup [get_property $pin slack_max]
     set stages [expr { int(ceil(($hold_target - $hold) / $stage_delay)) }]
     if { $setup < $stages * $stage_setup } {
@@ -48,8 +58,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-if { [llength $fixes] == 0 } {
-  puts "eco: no register input short of hold"
+if { [llength $fixes] == 0 || $worst_hold >= $hold_trigger } {
+  puts "eco: no register input under $hold_trigger ps of hold, [llength $fixes] under $hold_target ps; layout unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
   return
 }
@@ -108,6 +118,16 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_5_ec
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# a route that ends with violations is not kept: the stage then writes nothing, and make carries the
+# database from before the buffers on, with its hold miss for the sign-off to report
+set report [open $::env(REPORTS_DIR)/5_5_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+if { $violations > 0 } {
+  puts "eco: the router left $violations violations; the buffered layout is dropped"
+  return
+}
 
 filler_placement $::env(FILL_CELLS)
 check_placement
