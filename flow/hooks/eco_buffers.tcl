@@ -58,78 +58,83 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the script runs at the top level of its session, where 'return' is refused, so the edits and the
+# route are a procedure of their own
+proc route_buffers { block fixes } {
+  # netlist and placement as routed
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [$inst getLocation]
+  }
+
+  source $::env(FASTROUTE_TCL)
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  remove_fillers
+  global_route -start_incremental
+
+  set touched {}
+  foreach fix $fixes {
+    lassign $fix iterm stages hold
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [$iterm getAvgXY] found x y
+    for { set stage 0 } { $stage < $stages } { incr stage } {
+      lappend touched [[$iterm getNet] getName]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin_name] \
+        -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] -buffer_name eco_hold_buffer -net_name eco_hold_net
+    }
+    lappend touched [[$iterm getNet] getName]
+    puts "eco: $pin_name hold [format %.1f $hold] ps, $stages BUFx2 stages"
+  }
+
+  # legalise the new cells only
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # wires of the touched nets only
+  set nets [lsort -unique $touched]
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $fixes] endpoints, [llength $nets] nets to route again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+  # a route that ends with violations is not kept: the stage then writes nothing, and make carries the
+  # database from before the buffers on, with its hold miss for the sign-off to report
+  set report [open $::env(REPORTS_DIR)/5_5_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  if { $violations > 0 } {
+    puts "eco: the router left $violations violations; the buffered layout is dropped"
+    return
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
+}
+
 if { [llength $fixes] == 0 || $worst_hold >= $hold_trigger } {
   puts "eco: no register input under $hold_trigger ps of hold, [llength $fixes] under $hold_target ps; layout unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
-  return
+} else {
+  route_buffers $block $fixes
 }
-
-# netlist and placement as routed
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [$inst getLocation]
-}
-
-source $::env(FASTROUTE_TCL)
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-remove_fillers
-global_route -start_incremental
-
-set touched {}
-foreach fix $fixes {
-  lassign $fix iterm stages hold
-  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  lassign [$iterm getAvgXY] found x y
-  for { set stage 0 } { $stage < $stages } { incr stage } {
-    lappend touched [[$iterm getNet] getName]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin_name] \
-      -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] -buffer_name eco_hold_buffer -net_name eco_hold_net
-  }
-  lappend touched [[$iterm getNet] getName]
-  puts "eco: $pin_name hold [format %.1f $hold] ps, $stages BUFx2 stages"
-}
-
-# legalise the new cells only
-set locked {}
-foreach inst [$block getInsts] {
-  if { [dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# wires of the touched nets only
-set nets [lsort -unique $touched]
-foreach name $nets {
-  set wire [[$block findNet $name] getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $fixes] endpoints, [llength $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-
-# a route that ends with violations is not kept: the stage then writes nothing, and make carries the
-# database from before the buffers on, with its hold miss for the sign-off to report
-set report [open $::env(REPORTS_DIR)/5_5_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-if { $violations > 0 } {
-  puts "eco: the router left $violations violations; the buffered layout is dropped"
-  return
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
