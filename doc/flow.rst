@@ -170,6 +170,17 @@ Repair margins
   hold is repaired to 5 ps and the swaps after routing take what extraction
   leaves.
 
+  Data inputs get 15 ps more (``FLOW_INPUT_HOLD_MARGIN``). On the final
+  database of run full3, the worst input path (in_vector[452] into
+  u_input_stage.s0_vector[452]), repaired to the 5 ps margin after global
+  routing, read -7.6 ps in the flow's extracted report and -9.8 ps at
+  sign-off, a step of 14.8 ps. Such a path is a port and its buffers, with
+  over 400 ps of setup slack, and no threshold swap can slow its RVT
+  buffers. With the variable set, ``func.sdc`` gives in_*, desc_ready and
+  scan_in a minimum input delay of -15 ps, so hold repair leaves them 20 ps
+  on estimated parasitics. On full3, 465 such register inputs had under
+  20 ps at FF.
+
 Routing
   Signals use M2 to M7. M8 and M9 carry power only. Detailed routing stops
   after 10 passes (``DETAILED_ROUTE_END_ITERATION``). On run route1 the first
@@ -265,6 +276,11 @@ first stage of a two-stage synchronizer. Each set of first stages has a
 maximum delay of one period of its own clock, without clock latency, and no
 hold check. The same holds for each reset port into its synchronizer. These
 are the only exceptions, and each has its reason written above it.
+
+The flow also sets ``FLOW_INPUT_HOLD_MARGIN``, which moves the minimum input
+delay of the data inputs 15 ps earlier for the hold repair (see Repair
+margins). The sign-off, the views and the buffering ECO read ``func.sdc``
+without it, with the specification's minimum input delay of 0.
 
 The flow reads ``func.sdc`` with ``TEST_PINS_FREE`` set, which leaves scan_en
 and scan_mode free instead of holding them low. Held low, the test pins would

@@ -57,10 +57,51 @@ foreach inst [$block getInsts] {
     lappend fixes [list $iterm $stages $hold]
   }
 }
+# port registers late on a buffer of their own
+# the tree puts a register that stands far from its leaf driver on a buffer of its own, a buffer delay
+# after the leaf; on run full4 the wire out to one of them routed long and left the port register
+# u_output_stage.orig_meta[63] 52.9 ps after the mean at SS in the flow's report, where the
+# specification allows 48 ps. A port register over 40 ps late at either corner goes back onto its leaf
+# net, together with the rest of its buffer's group, and the buffer is removed
+source [file join [file dirname [info script]] cts_measure.tcl]
+set late_limit 40.0
+set ports [port_registers {INPUT OUTPUT}]
+set unbuffer [dict create]
+sta::worst_slack_cmd max
+dict for {clock_name root} [clock_roots] {
+  set registers {}
+  dict for {net info} [tree_nets $root 1] {
+    foreach iterm [lindex $info 0] {
+      if { ![[$iterm getInst] isBlock] } {
+        lappend registers $iterm
+      }
+    }
+  }
+  foreach scene $::env(CORNERS) {
+    set mean [mean_arrival $registers $scene]
+    foreach iterm $registers {
+      set name [[$iterm getInst] getName]
+      if { ![dict exists $ports $name] } {
+        continue
+      }
+      set late [expr { [clock_arrival $iterm $scene] - $mean }]
+      if { $late <= $late_limit } {
+        continue
+      }
+      set buffer [[[$iterm getNet] getFirstOutput] getInst]
+      if { ![string match clock_leaf_buffer* [$buffer getName]] } {
+        puts "eco: port register $name [format %.1f $late] ps late at $scene, and not on a buffer of its own"
+        continue
+      }
+      puts "eco: port register $name [format %.1f $late] ps late at $scene, on [$buffer getName]"
+      dict set unbuffer [$buffer getName] $late
+    }
+  }
+}
 
 # the script runs at the top level of its session, where 'return' is refused, so the edits and the
 # route are a procedure of their own
-proc route_buffers { block fixes } {
+proc route_buffers { block fixes unbuffer } {
   # netlist and placement as routed
   set placed [dict create]
   foreach inst [$block getInsts] {
@@ -85,6 +126,20 @@ proc route_buffers { block fixes } {
     }
     lappend touched [[$iterm getNet] getName]
     puts "eco: $pin_name hold [format %.1f $hold] ps, $stages BUFx2 stages"
+  }
+
+  foreach name [dict keys $unbuffer] {
+    set buffer [$block findInst $name]
+    set output [[$buffer getFirstOutput] getNet]
+    set feed [[clock_input $buffer] getNet]
+    set sinks [lmap iterm [$output getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    foreach iterm $sinks {
+      $iterm connect $feed
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    lappend touched [$feed getName]
+    puts "eco: $name removed, [llength $sinks] registers back on [$feed getName]"
   }
 
   # legalise the new cells only
@@ -132,9 +187,13 @@ proc route_buffers { block fixes } {
   orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
 }
 
-if { [llength $fixes] == 0 || $worst_hold >= $hold_trigger } {
-  puts "eco: no register input under $hold_trigger ps of hold, [llength $fixes] under $hold_target ps; layout unchanged"
+if { [llength $fixes] > 0 && $worst_hold >= $hold_trigger } {
+  puts "eco: no register input under $hold_trigger ps of hold, [llength $fixes] under $hold_target ps left as they are"
+  set fixes {}
+}
+if { [llength $fixes] == 0 && [dict size $unbuffer] == 0 } {
+  puts "eco: layout unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
 } else {
-  route_buffers $block $fixes
+  route_buffers $block $fixes $unbuffer
 }
