@@ -163,16 +163,17 @@ that covers it.
        row 19.
      - runs full1, full2 and full3
    * - 19
-     - The routed tree moves both an input register's clock and the
-       register that the port budgets count from. Four input registers on
-       one leaf of the gated input-stage clock end up to 9.8 ps short of hold
-       at FF, and each path holds only an RVT input buffer, which no
+     - A data input's path into its register (the port and its buffers)
+       reads up to 14.8 ps worse at FF at sign-off than the repair after
+       global routing left it. Four input registers ended up to 9.8 ps short
+       of hold at FF, and each path holds only an RVT input buffer, which no
        threshold swap can slow.
      - serious
-     - Open. Buffers in front of such inputs, routed in place after the
-       swaps (``make eco-buffers``), are on trial; the miss is listed as
-       pending.
-     - run full3, run ecob
+     - The flow repairs the data inputs to 15 ps more hold than the other
+       paths (``FLOW_INPUT_HOLD_MARGIN``), with the specification's budgets
+       left as they are, and the routed ECO adds buffers where an input is
+       still short.
+     - run full3 (the step), run full4
    * - 20
      - The ECO session extracted parasitics and then wrote the database.
        Extraction orders the routed wires again, the router's patches were
@@ -181,3 +182,13 @@ that covers it.
      - serious
      - Extraction runs in a session of its own that writes only the SPEF.
      - run full3 (first and second sign-off runs)
+   * - 21
+     - A port register that stands far from its clock leaf gets a buffer of
+       its own, a buffer delay after the rest of the leaf. On run full4 the
+       wire out to one such buffer routed long, and
+       u_output_stage.orig_meta[63] ended 49.4 ps from the mean clock
+       arrival at SS, over the 48 ps allowed at the ports.
+     - minor
+     - The routed ECO puts a port register that is over 40 ps late back on
+       its leaf net and removes its buffer.
+     - run full4

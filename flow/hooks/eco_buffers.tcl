@@ -57,16 +57,16 @@ foreach inst [$block getInsts] {
     lappend fixes [list $iterm $stages $hold]
   }
 }
-# port registers late on a buffer of their own
-# the tree puts a register that stands far from its leaf driver on a buffer of its own, a buffer delay
-# after the leaf; on run full4 the wire out to one of them routed long and left the port register
-# u_output_stage.orig_meta[63] 52.9 ps after the mean at SS in the flow's report, where the
-# specification allows 48 ps. A port register over 40 ps late at either corner goes back onto its leaf
-# net, together with the rest of its buffer's group, and the buffer is removed
+# late port registers
+# on run full4 the wire out to the clock buffer of its own that the tree gave the port register
+# u_output_stage.orig_meta[63] routed long, and the register ended 49.4 ps after the mean at SS at
+# sign-off, where the specification allows 48 ps. Taking it off that buffer needed a new detailed route,
+# which stopped with DRT-1231 on an untouched pin. Each RVT cell on the clock path of a port register
+# over 40 ps late (its clock gate) is swapped for its LVT twin instead, which shares its layout
 source [file join [file dirname [info script]] cts_measure.tcl]
 set late_limit 40.0
 set ports [port_registers {INPUT OUTPUT}]
-set unbuffer [dict create]
+set faster [dict create]
 sta::worst_slack_cmd max
 dict for {clock_name root} [clock_roots] {
   set registers {}
@@ -88,20 +88,30 @@ dict for {clock_name root} [clock_roots] {
       if { $late <= $late_limit } {
         continue
       }
-      set buffer [[[$iterm getNet] getFirstOutput] getInst]
-      if { ![string match clock_leaf_buffer* [$buffer getName]] } {
-        puts "eco: port register $name [format %.1f $late] ps late at $scene, and not on a buffer of its own"
-        continue
+      set swaps {}
+      set driver [[$iterm getNet] getFirstOutput]
+      while { $driver ne "NULL" } {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if { [string match *_ASAP7_75t_R $master] } {
+          dict set faster [$inst getName] [string range $master 0 end-1]L
+          lappend swaps [$inst getName]
+        }
+        set net [[clock_input $inst] getNet]
+        set driver [$net getFirstOutput]
       }
-      puts "eco: port register $name [format %.1f $late] ps late at $scene, on [$buffer getName]"
-      dict set unbuffer [$buffer getName] $late
+      puts "eco: port register $name [format %.1f $late] ps late at $scene, RVT on its clock path: [expr { [llength $swaps] ? [join $swaps] : {none} }]"
     }
   }
 }
+dict for {name master} $faster {
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+}
+puts "eco: [dict size $faster] clock cells of late port registers lowered to LVT"
 
 # the script runs at the top level of its session, where 'return' is refused, so the edits and the
 # route are a procedure of their own
-proc route_buffers { block fixes unbuffer } {
+proc route_buffers { block fixes } {
   # netlist and placement as routed
   set placed [dict create]
   foreach inst [$block getInsts] {
@@ -126,20 +136,6 @@ proc route_buffers { block fixes unbuffer } {
     }
     lappend touched [[$iterm getNet] getName]
     puts "eco: $pin_name hold [format %.1f $hold] ps, $stages BUFx2 stages"
-  }
-
-  foreach name [dict keys $unbuffer] {
-    set buffer [$block findInst $name]
-    set output [[$buffer getFirstOutput] getNet]
-    set feed [[clock_input $buffer] getNet]
-    set sinks [lmap iterm [$output getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
-    foreach iterm $sinks {
-      $iterm connect $feed
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    lappend touched [$feed getName]
-    puts "eco: $name removed, [llength $sinks] registers back on [$feed getName]"
   }
 
   # legalise the new cells only
@@ -191,9 +187,9 @@ if { [llength $fixes] > 0 && $worst_hold >= $hold_trigger } {
   puts "eco: no register input under $hold_trigger ps of hold, [llength $fixes] under $hold_target ps left as they are"
   set fixes {}
 }
-if { [llength $fixes] == 0 && [dict size $unbuffer] == 0 } {
-  puts "eco: layout unchanged"
+if { [llength $fixes] == 0 } {
+  puts "eco: no hold buffers, wires unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
 } else {
-  route_buffers $block $fixes $unbuffer
+  route_buffers $block $fixes
 }
