@@ -189,6 +189,8 @@ that covers it.
        u_output_stage.orig_meta[63] ended 49.4 ps from the mean clock
        arrival at SS, over the 48 ps allowed at the ports.
      - minor
-     - The routed ECO puts a port register that is over 40 ps late back on
-       its leaf net and removes its buffer.
+     - The routed ECO lowers the RVT cells on the clock path of a port
+       register that is over 40 ps late (here its clock gate) to their LVT
+       twins, which share their layout. Taking the register off its buffer
+       needed a new detailed route, which stopped with DRT-1231.
      - run full4

@@ -208,17 +208,25 @@ Repair after routing
 
   The stage then runs ``flow/hooks/eco_buffers.tcl``. It reads the database
   after the swaps with the project's constraints (without the flow's earlier
-  minimum input delay, so with the specification's budgets), and edits the
-  layout only if some register input is under 0.5 ps of hold at the fast
-  corner. It then puts BUFx2 stages in front of each register input under
-  1.5 ps, legalizes only the new cells, destroys the wires of the changed
+  minimum input delay, so with the specification's budgets). A port register
+  whose clock arrives over 40 ps after the mean at either corner gets the
+  RVT cells on its clock path lowered to their LVT twins. On run full4 that
+  was the output-stage clock gate of u_output_stage.orig_meta[63], which
+  took the register from 52.9 to 45.4 ps after the mean at SS in the flow's
+  reading. The script adds hold buffers only if some register input is
+  under 0.5 ps of hold at the fast corner. It then puts BUFx2 stages in
+  front of each register input under 1.5 ps, legalizes only the new cells, destroys the wires of the changed
   nets and routes again in place. A route that ends with violations is not
   kept: the script writes nothing, and make carries the swapped layout on.
   On run full3 (8 inputs, 9 buffers, 17 nets) a trial of it kept the other
   wires and ended its first two router passes with 335 and 279 violations;
   those passes rip up and route every gcell of the die (13 to 16 minutes
   each), and the trial was stopped in its third pass, before the passes that
-  repair only around violations.
+  repair only around violations. On run full4 a route of one changed clock
+  net in the same way ended its first two passes with 286 and 279
+  violations, all on M1 to M3, and stopped in its third with DRT-1231 (a
+  scan pin with no access point), so the routed branch of the script is
+  not proven.
 
   Moving cells or adding buffers after routing was tried first, with
   ``global_route -start_incremental`` and ``-end_incremental`` around the
