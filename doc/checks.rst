@@ -191,26 +191,27 @@ database of run full1.
 Results
 -------
 
-``make checks`` and ``make integration-check`` on run full3 (final database
-with 10,165 scan flip-flops and 51,998 placed cells; GDS; synthesized
-netlist), run by ``make signoff`` at commit c26a1df, all pass.
+``make checks`` and ``make integration-check`` on run full4 (final database
+with 10,165 scan flip-flops and 52,783 placed cells; GDS; synthesized
+netlist), run by ``make signoff SIGNOFF_ARGS=--record`` at commit 6d524a2,
+all pass.
 
 ======================  ============================================================
 Script                  Result
 ======================  ============================================================
 clock_slew_limit.py     pass, no clock-path limit in either SDC
-clock_tree_slew.py      pass, worst 45.8 ps at SS and 36.0 ps at FF in both modes,
-                        no pin of 10,216 over 60 ps
-slvt_share.py           pass, no SLVT cell (synthesized 43,323 cells, final 51,998)
+clock_tree_slew.py      pass, worst 55.0 ps at SS and 46.8 ps at FF in both modes
+                        (u_output_stage.orig_meta[24]), no pin of 10,216 over 60 ps
+slvt_share.py           pass, no SLVT cell (synthesized 43,323 cells, final 52,783)
 off_list_cells.py       pass on the synthesized netlist, the final database and the
                         GDS
-check_floorplan.tcl     pass; bands 59.1%, 58.2% and 58.2%
+check_floorplan.tcl     pass; bands 59.3%, 58.4% and 58.3%
 reset_outputs.py        pass on the RTL, the synthesized and the final netlist in
                         all four phases
 scan_shift.py           pass, chains 0 to 6 of 1,408 or 1,409 flip-flops, chain 7
                         of 304
-integration check       pass, largest port difference 1.4 ps (SS), 1.3 ps (TT) and
-                        0.5 ps (FF)
+integration check       pass, largest port difference 1.4 ps (SS), 1.2 ps (TT) and
+                        0.4 ps (FF)
 ======================  ============================================================
 
 check_floorplan.tcl first failed on the final database of run full1, because
@@ -218,4 +219,4 @@ its layers rule read routed wires through a call that dbWire does not have.
 It now decodes each wire, passed on the final database and failed on the bad
 database above.
 
-The netlists of run full3 are synthesized from the frozen RTL.
+The netlists of run full4 are synthesized from the frozen RTL.

@@ -10,24 +10,24 @@ The function, the port protocol and the reset behaviour are specified in
 *egress_mirror interface*, and the floorplan inside the block in
 *egress_mirror floorplan*.
 
-The figures below are from run full3 (frozen RTL of commit 3b394da, flow of
-commit c26a1df), measured on its final database with the sign-off's extracted
-parasitics, and the run is named with each table. The block is not signed
-off. Run full3 misses hold on in_vector inputs at every corner (see Boundary
-timing). The clock-pin slew and the pin slews that run full2 missed are within
-their limits in run full3.
+The figures below are from run full4 (frozen RTL of commit 3b394da, flow of
+commit a590cf7), measured on its final database with the sign-off's extracted
+parasitics, and the run is named with each table. The block is signed off:
+the sign-off of run full4's final layout reads SIGNOFF PASS with ``--record``
+and with ``--release`` (commit 6d524a2, release 1.0), and every port meets
+setup and hold at each corner (see Boundary timing).
 
 Outline
 -------
 
 ============  ==========================================================
-Item          Value (run full3)
+Item          Value (run full4)
 ============  ==========================================================
 die           158.112 x 235.440 um (37,226 um2)
 core          153.792 x 231.120 um, 2.16 um inside the die on every side
 long edges    west and east
 32 copies     1.191 mm2
-placed cells  51,998 (10,165 scan flip-flops), 19 macros
+placed cells  52,783 (10,165 scan flip-flops), 19 macros
 ============  ==========================================================
 
 The outline has been fixed since RTL freeze.
@@ -85,7 +85,7 @@ and the functional ports keep the budgets above.
 
 The pins are placed at the die edge. M4 pins are 0.084 x 0.024 um, M6 pins
 0.070 x 0.032 um and M5 pins 0.024 x 0.084 um. The table gives the stretch of
-each group (run full3).
+each group (run full4).
 
 ===================================  =====  ======================  ====  ==============
 Pins                                 Edge   Stretch (um)            Pins  Spacing (um)
@@ -108,39 +108,40 @@ Boundary timing
 
 The slack of each port group against its budget, with extracted parasitics
 and the sign-off's derates, in the functional mode, setup at SS and hold at
-FF (run full3):
+FF (run full4):
 
 ==============  ==============  =============
 Ports           Setup, SS (ps)  Hold, FF (ps)
 ==============  ==============  =============
-in_*            +41.9           -9.8
-desc_ready      +43.2           +6.0
-orig_*          +84.8           +65.2
-copy_*          +209.9          +39.9
-desc_* outputs  +144.1          +49.8
-scan_in         +182.0          +3.9
-scan_out        +190.5          +60.5
+in_*            +44.5           +5.8
+desc_ready      +42.4           +24.7
+orig_*          +67.4           +64.1
+copy_*          +210.4          +39.6
+desc_* outputs  +148.5          +50.0
+scan_in         +176.3          +12.7
+scan_out        +174.4          +58.4
 ==============  ==============  =============
 
-Four in_vector pins miss hold at FF: in_vector[452] by 9.8 ps, in_vector[446]
-by 3.0 ps, in_vector[465] by 0.8 ps and in_vector[381] by 0.1 ps.
-in_vector[452] also misses by 1.8 ps at SS and by 5.6 ps at TT. Its path is
-the pin's input buffer alone (an RVT BUFx2), and its register's clock arrives
-15.0 ps after the mean arrival at FF.
+The smallest hold slack of any port is at in_vector[477], whose path is the
+pin's input buffer alone (an RVT BUFx2), with +15.5 ps at SS, +11.8 ps at TT
+and +5.8 ps at FF.
 
 Output ports have no transition limit in Liberty, so the sign-off does not
-judge their slew. At SS with the 10 fF load, 4 of the 1,555 output ports
-exceed 0.32 ns, and the worst is orig_vector[499] at 391.5 ps (run full3).
-Each of the four is driven by a buffer placed far from its pin, so the top
+judge their slew. At SS with the 10 fF load, 7 of the 1,555 output ports
+exceed 0.32 ns, and the worst is orig_vector[497] at 473.9 ps (run full4).
+Each of the seven is driven by a buffer placed far from its pin, so the top
 must accept these edges at its receivers.
 
 ================  ===================  =========================
 Port              Transition, SS (ps)  Driver to pin (um, x + y)
 ================  ===================  =========================
-orig_vector[499]  391.5                230
-orig_vector[509]  383.4                207
-scan_out[1]       374.1                266
-orig_vector[498]  368.9                165
+orig_vector[497]  473.9                225
+scan_out[1]       392.8                267
+orig_vector[499]  376.0                233
+orig_vector[509]  367.7                209
+orig_vector[504]  360.6                210
+orig_vector[508]  358.5                216
+orig_vector[506]  329.9                189
 ================  ===================  =========================
 
 Clocks
@@ -163,27 +164,27 @@ count.
 ========  ======  =========  =============  ===========  =========
 Clock     Corner  Registers  Earliest (ps)  Latest (ps)  Mean (ps)
 ========  ======  =========  =============  ===========  =========
-core_clk  SS      9,861      375.7          507.6        426.2
-core_clk  TT      9,861      268.9          365.1        306.6
-core_clk  FF      9,861      210.4          287.8        240.8
-tm_clk    SS      304        165.6          207.3        183.6
-tm_clk    TT      304        118.1          150.5        131.6
-tm_clk    FF      304        91.9           118.8        102.8
+core_clk  SS      9,861      375.1          510.2        425.9
+core_clk  TT      9,861      268.3          367.8        306.4
+core_clk  FF      9,861      210.0          289.5        240.8
+tm_clk    SS      304        166.1          207.4        184.0
+tm_clk    TT      304        118.6          150.6        131.8
+tm_clk    FF      304        92.3           118.9        103.0
 ========  ======  =========  =============  ===========  =========
 
-The figures are from run full3. A top-level register that exchanges data with
+The figures are from run full4. A top-level register that exchanges data with
 the block must be clocked at the mean arrival of its corner for the budgets
 to hold. The registers behind the ports lie closer to the mean than the whole
-tree: within 41.8 ps for core_clk and 9.2 ps for tm_clk at SS. Without the
-derates, the core_clk registers are reached at SS from 395.5 to 483.4 ps
-(mean 417.3 ps) and the tm_clk registers from 174.3 to 197.4 ps (mean
-177.8 ps). The macros are clocked ahead of the registers to meet their 50 ps
+tree: within 42.6 ps for core_clk and 9.1 ps for tm_clk at SS. Without the
+derates, the core_clk registers are reached at SS from 394.9 to 485.9 ps
+(mean 417.1 ps) and the tm_clk registers from 174.8 to 197.6 ps (mean
+178.3 ps). The macros are clocked ahead of the registers to meet their 50 ps
 hold time, on average by 45 ps on core_clk and 37 ps on tm_clk at SS, and
 their clock pins are not counted above.
 
 Each clock pin feeds two BUFx12 buffers. core_clk presents 18.7 fF, most of
 it the wire to the root buffer near the block centre, and tm_clk presents
-5.3 fF (run full3).
+5.3 fF (run full4).
 
 Resets
 ------
@@ -198,11 +199,11 @@ resets.
 ==========  =======================================  ==========================  ========================
 Reset       Synchronizer                             Minimum assertion           Pin to first stage, SS
 ==========  =======================================  ==========================  ========================
-core_rst_n  u_core_reset_sync, 2 stages on core_clk  3 rising edges of core_clk  +430.1 ps against 960 ps
-tm_rst_n    u_tm_reset_sync, 2 stages on tm_clk      3 rising edges of tm_clk    +658.8 ps against 909 ps
+core_rst_n  u_core_reset_sync, 2 stages on core_clk  3 rising edges of core_clk  +430.5 ps against 960 ps
+tm_rst_n    u_tm_reset_sync, 2 stages on tm_clk      3 rising edges of tm_clk    +658.2 ps against 909 ps
 ==========  =======================================  ==========================  ========================
 
-The slacks are from run full3. At power-up both resets must be low together
+The slacks are from run full4. At power-up both resets must be low together
 for at least 8 rising edges of each clock, so that the flush handshake's
 synchronizers hold known values before either reset ends. A rising edge is a
 reset edge of its domain when that domain's reset pin was low at the edge two
@@ -233,7 +234,7 @@ never mix clocks. Each chain shifts on the clock of its flip-flops, with
 scan_en and scan_mode high and both clocks at 10 ns (the shift mode). SDFH has
 only an inverted output, so a chain inverts at each stage, and a chain of odd
 length delivers its input inverted. The chains were traced on the final
-database from scan_in to scan_out (run full3).
+database from scan_in to scan_out (run full4).
 
 =====  ===========  ==========  ==============  ===============  ========
 Chain  Shift clock  Flip-flops  scan_in x (um)  scan_out x (um)  Output
@@ -278,7 +279,7 @@ the positions below are in die coordinates. VSS comes first and VDD lies
 2.6 um beyond it, 1.0 um apart. The M9 straps run
 the full core height, with VSS centred at x = 7.56 + 21.6k um and VDD at
 x = 10.16 + 21.6k um (k = 0 to 6). The M8 straps run the full core width, with
-VSS centred at y = 4.86 + 5.4k um and VDD at y = 7.46 + 5.4k um (run full3).
+VSS centred at y = 4.86 + 5.4k um and VDD at y = 7.46 + 5.4k um (run full4).
 
 The top connects to each of the seven M9 straps of each net along its whole
 length. A chip grid with M9 straps at the same pitch meets them when each copy
@@ -291,14 +292,14 @@ each M9 pin shape at the ideal supply, so the block's drop below is its own
 share, and the rest is left for the chip grid up to the block's M9 straps.
 
 ====  =======================  ======================================  ======================
-Rail  Block's drop, run full3  Worst place                             Left for the chip grid
+Rail  Block's drop, run full4  Worst place                             Left for the chip grid
 ====  =======================  ======================================  ======================
 VDD   1.64% (10.4 mV)          state RAM bank 5 at (83.3, 53.2) um     1.36% (8.5 mV)
 VSS   2.37% (15.0 mV)          macro clock buffer at (127.5, 34.0) um  0.63% (3.9 mV)
 ====  =======================  ======================================  ======================
 
-The drop was computed at the power of the workload below (173.8 mW at SS,
-276 mA on each rail per copy, 8.8 A for 32 copies) and is an estimate,
+The drop was computed at the power of the workload below (174.2 mW at SS,
+277 mA on each rail per copy, 8.8 A for 32 copies) and is an estimate,
 because the macros' part of that power rests on typical-only views.
 
 Routing layers and keep-outs
@@ -312,16 +313,16 @@ and on M5 on the south edge.
 Layer   Use                         Signal wire (mm)  Global routing use
 ======  ==========================  ================  ==================
 M1      cell pins, rails            0                 0%
-M2      signals, rails              100.0             35.8%
-M3      signals                     256.2             52.3%
-M4      signals, pins               161.8             36.6%
-M5      signals, straps, scan pins  176.8             39.0%
-M6      signals, straps, pins       85.1              22.3%
-M7      signals, straps             44.2              11.5%
+M2      signals, rails              100.2             35.9%
+M3      signals                     258.6             52.9%
+M4      signals, pins               164.3             37.2%
+M5      signals, straps, scan pins  178.1             38.8%
+M6      signals, straps, pins       85.6              22.4%
+M7      signals, straps             44.4              11.4%
 M8, M9  supply pins                 0
 ======  ==========================  ================  ==================
 
-The figures are from run full3 (824.1 mm of signal wire, 743,355 vias, no
+The figures are from run full4 (831.2 mm of signal wire, 751,563 vias, no
 global routing overflow on any layer). The block routes signals on M2 to M7
 over its whole area and has its straps on M5 to M9, so the top routes no wire
 across it and reaches the supplies only through the M9 straps. The pins lie at
@@ -339,13 +340,13 @@ core_clk at 960 ps and tm_clk at 909 ps, from activity of a simulation without
 cell delays, so glitches are not counted.
 
 ===================  =====================
-Part                 Power, run full3 (mW)
+Part                 Power, run full4 (mW)
 ===================  =====================
 sequential cells     17.7
-combinational cells  18.1
+combinational cells  18.5
 clock tree           9.3
 macros               128.7
-total                173.8
+total                174.2
 ===================  =====================
 
 Leakage is 2.8 mW, 2.4 mW of it in the macro views. The macro figure is the sum
@@ -354,27 +355,27 @@ the ten register files, 12.7 mW in the four template RAMs, 11.8 mW in the four
 session RAMs and 3.4 mW in the profile RAM). To that the specification's figure
 is added for each instance, 3 mW for each 256x128 and 64x256 macro and 2 mW for
 each other, 43.0 mW for the 19 macros. The macro views are typical only, so the
-macro figure and the total are estimates. The 32 copies draw 5.56 W on this
+macro figure and the total are estimates. The 32 copies draw 5.57 W on this
 workload at SS.
 
 Views and corners
 -----------------
 
 The hand-off views are written to ``build/views/`` by ``make views``. The sizes
-are those of run full3.
+are those of run full4.
 
 ==================================  ======================================  =============
 File                                Contents                                Size
 ==================================  ======================================  =============
-egress_mirror.gds                   layout                                  99.1 MB
+egress_mirror.gds                   layout                                  100.0 MB
 egress_mirror.lef                   abstract                                361 kB
-egress_mirror.v                     final netlist                           7.2 MB
+egress_mirror.v                     final netlist                           7.3 MB
 egress_mirror_pg.v                  final netlist with VDD and VSS pins on  14.4 MB
                                     every instance, for LVS
-egress_mirror_{SS,TT,FF}.spef       parasitics                              131.9 MB each
-egress_mirror_func.sdc              constraints, functional mode            6.0 kB
+egress_mirror_{SS,TT,FF}.spef       parasitics                              133.4 MB each
+egress_mirror_func.sdc              constraints, functional mode            6.7 kB
 egress_mirror_shift.sdc             constraints, shift mode                 5.0 kB
-egress_mirror_func_model.sdc        func.sdc with the clock pins undriven,  6.0 kB
+egress_mirror_func_model.sdc        func.sdc with the clock pins undriven,  6.7 kB
                                     from which the models are written
 egress_mirror_{SS,TT,FF}.lib        late timing model, for setup            2.1 MB each
                                     (``read_liberty -max``)
@@ -389,7 +390,7 @@ and VSS pins are the M8 and M9 straps, and its signal pins lie on the edges
 and layers where they were placed. The three SPEF files hold the same
 extraction, which equals the sign-off's. The LEF and the six Liberty files are
 also committed in ``views/`` and must equal a rebuild, which the sign-off's
-rebuilt check compares. The committed files are those of run full3, and the
+rebuilt check compares. The committed files are those of run full4, and the
 sign-off run with ``--record`` on that layout passed the check (7 items).
 
 The timing models cover the functional mode only, and there is no shift-mode
@@ -464,11 +465,11 @@ reset input that a model times. A view that is missing is built first.
 Corner  Largest difference (ps)  Misses
 ======  =======================  ======
 SS      1.4                      0
-TT      1.3                      0
-FF      0.5                      0
+TT      1.2                      0
+FF      0.4                      0
 ======  =======================  ======
 
-The results are from run full3, and run full2 gave 1.3, 1.2 and 0.4 ps. The
+The results are from run full4, and run full3 gave 1.4, 1.3 and 0.5 ps. The
 check's own slacks are not the sign-off's, because its sessions leave the
 clock pins undriven and read the reduced library set, so only the difference
 between block and top is judged.

@@ -187,7 +187,7 @@ Known risks
 -----------
 
 The requirements name three risks. Each is given below with what the layout of
-run full3 measured (frozen RTL of commit 3b394da, flow of commit c26a1df), with
+run full4 measured (frozen RTL of commit 3b394da, flow of commit a590cf7), with
 timing taken on the final database with the sign-off's extracted parasitics.
 
 Snapshot crossbar and the middle band
@@ -196,12 +196,12 @@ Snapshot crossbar and the middle band
 The crossbar fans every vector byte out to each snapshot byte, in a band
 between two rows of macros. As built with SNAPSHOT_BYTES = 40 it is 320
 bit-wide 64:1 muxes, and each of the 512 vector bits reaches 40 mux inputs. In
-run full3 global routing ended with no overflow on any layer (34.1% of the M2
-to M7 tracks, M3 the fullest at 52.3%), and detailed routing reached zero
-violations in eight passes. The routed bands stand at 59.1% (north), 58.2%
-(middle) and 58.2% (south) against the 60% limit. The crossbar's registers (S5
-snapshot) hold +33.6 ps of setup at SS and +6.7 ps of hold at FF. The middle
-band has 1.8 points left, and the north band, the fullest, 0.9 points.
+run full4 global routing ended with no overflow on any layer (34.3% of the M2
+to M7 tracks, M3 the fullest at 52.9%), and detailed routing reached zero
+violations in seven passes. The routed bands stand at 59.3% (north), 58.4%
+(middle) and 58.3% (south) against the 60% limit. The crossbar's registers (S5
+snapshot) hold +14.4 ps of setup at SS and +6.3 ps of hold at FF. The middle
+band has 1.6 points left, and the north band, the fullest, 0.7 points.
 
 Template read against the snapshot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,18 +210,18 @@ The template word is addressed at S4, read from the four template RAMs
 together, registered at the end of S5, rewritten in S6 and merged with the
 snapshot into the copy header at S7. The copy header leaves in the same cycle
 as its original, 9 cycles after the vector enters, which is 3 cycles inside the
-budget of 12 (every bench run of the full3 sign-off). The table gives the worst
-slack of each step in run full3.
+budget of 12 (every bench run of the full4 sign-off). The table gives the worst
+slack of each step in run full4.
 
 ===========================================  ==============  =============
 Path                                         Setup, SS (ps)  Hold, FF (ps)
 ===========================================  ==============  =============
-S4 registers into the template RAMs          +168.5          +19.7
-template RAMs into the S6 template register  +511.4          +175.9
-field rewrite (S6)                           +248.7          +7.6
-snapshot crossbar (S4)                       +33.6           +6.7
-copy header assembly (S7)                    +675.7          +4.8
-copy_* ports                                 +209.9          +39.9
+S4 registers into the template RAMs          +190.8          +28.4
+template RAMs into the S6 template register  +510.0          +171.6
+field rewrite (S6)                           +248.8          +4.5
+snapshot crossbar (S4)                       +14.4           +6.3
+copy header assembly (S7)                    +670.7          +4.9
+copy_* ports                                 +210.4          +39.6
 ===========================================  ==============  =============
 
 The template read has about half a cycle to spare, and the snapshot is the
@@ -233,16 +233,16 @@ Repair and hold buffers in the fixed outline
 
 The reduced cell list takes out the hold buffers (HB1xp67 to HB4xp67), the
 fractional drives and the larger AOI and OAI gates, so repair builds from
-larger cells in the outline fixed at RTL freeze. In run full3, repair to a hold
-margin of 5 ps inserted 3,729 hold buffers (3,426 after the clock tree and 303
-after global routing, 1,814 of them on input ports), and the block holds 51,998
-placed cells against the 50,000 planned. Run full2, with a margin of 10 ps, had
-8,718 hold buffers and 56,989 cells, and run full1, with a margin of 2 ps, 2,229
-hold buffers and 50,217 cells. The cell area is 7,803 um2 and the routed
-utilization 58.5% (55.9% at floorplan), in the unchanged core of
-153.792 x 231.120 um. Every band is within 1.8 points of its limit. Setup holds
-+9.2 ps at SS (state update loop). Hold is missed at in_vector[452] by 1.8 ps
-at SS, 5.6 ps at TT and 9.8 ps at FF, and at FF on three more in_vector pins by
-up to 3.0 ps. The path of in_vector[452] is the pin's input buffer alone, an RVT
-BUFx2, which the threshold swaps after routing cannot slow, so these pins need
-hold buffers.
+larger cells in the outline fixed at RTL freeze. In run full4, repair to a hold
+margin of 5 ps, and of 20 ps at the data inputs, left 4,516 hold buffers in the
+final database (4,214 after the clock tree and 302 after global routing, 2,603
+of them on input ports), and the block holds 52,783 placed cells against the
+50,000 planned. Run full3, with 5 ps at every input, had 3,729 hold buffers and
+51,998 cells, run full2, with a margin of 10 ps, 8,718 hold buffers and 56,989
+cells, and run full1, with a margin of 2 ps, 2,229 hold buffers and 50,217
+cells. The cell area is 7,858 um2 and the routed utilization 58.7% (55.9% at
+floorplan), in the unchanged core of 153.792 x 231.120 um. Every band is within
+1.7 points of its limit. Setup holds +7.8 ps at SS, on the state update loop at
+the write data of a state RAM, whose view is typical only. Hold is met by
++7.6 ps at SS, +5.0 ps at TT and +2.0 ps at FF, the worst in the vector delay
+line, and the data inputs keep at least +5.8 ps at FF (in_vector[477]).

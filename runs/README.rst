@@ -149,6 +149,36 @@ decided something are beside this table.
      - 335 and 279 (router) after the first two passes
      - 153.792 x 231.120
      - 07-full3
+   * - full4
+     - 1d34344 (clean checkout) to detailed route, 531e077 for the first ECO stage
+     - GDS; first sign-off run failed the port skew at SS by 1.4 ps on one register (hold met)
+     - ``+7.8``
+     - 0
+     - ``+2.0`` (FF)
+     - 0
+     - 0 (router), 0 (DRC check)
+     - 153.792 x 231.120
+     - 08-full4
+   * - full4e
+     - routed database of full4, 9819fde
+     - ECO taking one port register off its clock buffer; detailed route stopped by DRT-1231 in its third pass
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 286 and 279 (router) after the first two passes
+     - 153.792 x 231.120
+     - 08-full4
+   * - full4
+     - routed database of full4, a590cf7 from the ECO stage on, signed off at 6d524a2
+     - GDS; SIGNOFF PASS with ``--record`` and with ``--release``
+     - ``+7.8``
+     - 0
+     - ``+2.0`` (FF)
+     - 0
+     - 0 (router), 0 (DRC check)
+     - 153.792 x 231.120
+     - 08-full4
 
 runs/signoff.csv holds the main figures of the last recorded sign-off run. It
 is written by ``signoff run signoff/egress_mirror.toml --record`` and read by
