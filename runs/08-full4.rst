@@ -91,7 +91,7 @@ First sign-off
   at SS (6.2 ps on full3), and the buffer 22.6 ps. The next port register was
   25 ps after the mean.
 
-Routed ECO, first form (commit 9819fde)
+Routed ECO, first form (commit 9819fde, run full4e in the table of runs)
   The ECO stage put the register back on its leaf net, removed its buffer,
   destroyed the leaf net's wires and routed in place. The router kept the
   other wires, but ended its first two passes with 286 and 279 violations
