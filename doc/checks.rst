@@ -176,9 +176,10 @@ a GDS of the placed layout  AOI221xp5_ASAP7_75t_L placed, a cell of  off_list_ce
 the final database and      a register 71 um from its leaf buffer,   clock_tree_slew.py   SS fails in both modes, 18 pins
 parasitics of run full2     register files on one BUFx8 each                              over, worst 74.5 ps; FF passes
                                                                                           at 58.0 ps
-``two_corner_model.tcl``    an FF timing model written in a session  make integration-    4,405 misses at FF on run full2,
-                            that also holds SS, so that its          check-bad-view       orig_vector setup 318.3 ps worse
-                            clock-to-output arcs are those of SS                          than the block
+``two_corner_model.tcl``    an FF timing model written in a session  make integration-    4,405 misses at FF on run full4,
+                            that also holds SS, so that its          check-bad-view       orig_vector setup 325.9 ps worse
+                            clock-to-output arcs are those of SS                          than the block (run full2: 4,405,
+                                                                                          318.3 ps)
 the routed database with    one signal wire on M8                    check_floorplan.tcl  layers: 2 signal shapes above M7
 ``signal_wire_m8.tcl``
 ==========================  =======================================  ===================  =================================

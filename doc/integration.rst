@@ -476,6 +476,6 @@ between block and top is judged.
 
 ``make integration-check-bad-view`` shows the check failing. It writes an FF
 model in a session that also holds SS, takes it as both the late and the early
-view, and passes only if the comparison fails. On run full2 that model gave
-4,405 misses, with setup off by -318.3 ps and hold by +289.1 ps at
-orig_vector.
+view, and passes only if the comparison fails. On run full4 that model gave
+4,405 misses, with setup off by -325.9 ps and hold by +302.5 ps at
+orig_vector[505] (run full2: 4,405 misses, -318.3 and +289.1 ps).

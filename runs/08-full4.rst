@@ -189,3 +189,8 @@ Not run: a single uninterrupted ``make signoff`` from a clean checkout of
 the final commit. The stages up to detailed routing ran from a clean
 checkout of 1d34344, whose flow inputs other than the ECO script equal the
 final commit's.
+
+The integration check's failing case, ``make integration-check-bad-view``,
+was run on full4's views after the release: the FF model written in a
+session that also holds SS gave 4,405 misses (setup -325.9 ps and hold
++302.5 ps at orig_vector[505]), so the check fails on it as it must.
