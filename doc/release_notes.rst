@@ -10,6 +10,14 @@ runs/signoff.csv (28 passed).
 The run and its sign-off are recorded in *full4: input-port hold margin
 and the routed ECO in make* (runs folder).
 
+Run full5 rebuilt the release in one uninterrupted ``make signoff`` from a
+clean checkout of commit 0f70f84, every stage included, and got databases
+equal to full4's, SIGNOFF PASS with ``--record`` (28 passed; in a clone the
+sign-off finds no lock to compare with), every project script passing and the integration check
+within 0.4 ps. ``--release`` on full5's layout read SIGNOFF PASS with 30
+passed. The run is recorded in *full5: one clean-checkout make signoff of
+main* (runs folder).
+
 Contents
 --------
 
@@ -45,11 +53,6 @@ targets gives each figure with its run.
 Not run or estimated
 --------------------
 
-- A single uninterrupted ``make signoff`` from a clean checkout of the
-  release commit. Run full4 was built in one checkout in steps: a clean
-  checkout of 1d34344 through detailed routing, and the ECO stage onward at
-  a590cf7 after a first ECO form stopped in the router. The flow inputs up
-  to detailed routing are the same at both commits.
 - Antenna rules: the kit has none, so the sign-off's antenna check is not
   applicable.
 - Fault coverage: no fault list is given to the sign-off; the scan chains

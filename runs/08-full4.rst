@@ -188,7 +188,8 @@ place to look if the tree is rebuilt.
 Not run: a single uninterrupted ``make signoff`` from a clean checkout of
 the final commit. The stages up to detailed routing ran from a clean
 checkout of 1d34344, whose flow inputs other than the ECO script equal the
-final commit's.
+final commit's. Run full5 later made that single run from a clean checkout of
+0f70f84 and rebuilt the same databases.
 
 The integration check's failing case, ``make integration-check-bad-view``,
 was run on full4's views after the release: the FF model written in a

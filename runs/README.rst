@@ -179,7 +179,17 @@ decided something are beside this table.
      - 0 (router), 0 (DRC check)
      - 153.792 x 231.120
      - 08-full4
+   * - full5
+     - 0f70f84, one ``make signoff`` from a clean checkout
+     - GDS; SIGNOFF PASS with ``--record`` and with ``--release``; databases equal to full4's
+     - ``+7.8``
+     - 0
+     - ``+2.0`` (FF)
+     - 0
+     - 0 (router), 0 (DRC check)
+     - 153.792 x 231.120
+     - 09-full5
 
-runs/signoff.csv holds the main figures of the last recorded sign-off run. It
+runs/signoff.csv holds the main figures of the last recorded sign-off run (run full5). It
 is written by ``signoff run signoff/egress_mirror.toml --record`` and read by
 the sign-off's record check, which holds later runs to within 2% of it.
