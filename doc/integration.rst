@@ -126,6 +126,14 @@ The smallest hold slack of any port is at in_vector[477], whose path is the
 pin's input buffer alone (an RVT BUFx2), with +15.5 ps at SS, +11.8 ps at TT
 and +5.8 ps at FF.
 
+Inside the block, hold is met by only +2.0 ps at FF (a vector delay-line
+register, run full4). The sign-off tool's own help text (``signoff help
+closing``, the ASAP7 section) reports a top where flat timing of the
+partitions read hold 4 to 6 ps worse than the partition alone. This block
+has not been timed flat in a top, so a top that holds it should time hold
+flat, with the block's netlist and SPEF, at FF before accepting the models'
+figures.
+
 Output ports have no transition limit in Liberty, so the sign-off does not
 judge their slew. At SS with the 10 fF load, 7 of the 1,555 output ports
 exceed 0.32 ns, and the worst is orig_vector[497] at 473.9 ps (run full4).
