@@ -17,8 +17,15 @@ Result
 
    SIGNOFF PASS egress_mirror: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
-The clone has no copy of the specification's lock beside it, so the lock
-was not compared in this run; the release run below compares it. The
+In a clone the sign-off finds no lock to compare with, so the lock
+was not compared in this run; the release run below compares it. Worst
+slacks from the same run (func; shift reads the same hold)::
+
+   setup/func/SS  0.007784 ns  u_session_state.s3_mirrored$_SDFF_PN0_/QN to u_session_state.gen_bank[2].u_ram.u_macro/wdata_in[33]
+   hold/func/SS   0.007608 ns  u_vector_delay.gen_stage[3].meta[122]$_DFF_P_/QN to u_vector_delay.gen_stage[3].meta[111]$_DFF_P_/SI
+   hold/func/FF   0.002006 ns  u_vector_delay.gen_stage[3].vector[100]$_SDFF_PP0_/QN to u_vector_delay.s4_vector[100]$_DFF_P_/D
+   clock-pin slew script: func/SS 55.0 ps at u_output_stage.orig_meta[24]$_DFF_P_/CLK (at most 60), 0 of 10216 pins over
+ The
 ``--record`` run wrote runs/signoff.csv with the same 16 figures as the
 committed file (git reported no change in the clone). All project scripts
 passed: the clock slew limit in both SDCs, the clock-pin slew script (func

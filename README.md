@@ -23,8 +23,8 @@ full4 at commit 6d524a2. Run full5, one uninterrupted `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of commit 0f70f84 into an empty
 build folder, rebuilt that layout with equal databases and read SIGNOFF PASS
 (28 checks passed; in a clone the sign-off finds no lock to compare
-with, so its lock check was not applicable). Every project script and the integration check passed in the
-same run, and its `--record` wrote the runs/signoff.csv that is committed.
+with, so its lock check was not applicable). Every project script and the
+integration check passed in the same run, and its `--record` wrote the runs/signoff.csv that is committed.
 `signoff run signoff/egress_mirror.toml --release` on full5's layout, run
 from this repository with the lock and the recorded figures compared,
 reads SIGNOFF PASS with 30 checks passed. signoff/pending is empty.
@@ -107,6 +107,16 @@ Open and known weaknesses:
   +14.4 ps (doc/plan.rst, Known risks).
 - Run full4 was not one clean `make signoff`, as described above; run
   full5 is that run, with equal databases.
+- The block has not been timed flat inside a top. With +2.0 ps of hold at
+  FF, the integration manual asks the top to time hold flat at FF, since
+  the sign-off's help reports flat timing reading hold 4 to 6 ps worse
+  than a block alone.
+- The specification's limits have no entries for the scan and test ports
+  (scan_en, scan_mode, scan_in, scan_out); the constraints time them.
+- The flow's FF Liberty for the RVT cells is not the file that the
+  sign-off reads at FF; the sign-off's reading is the one reported.
+- The timing models have no arcs for the resets, and there is no
+  shift-mode model.
 
 ## Hand-off views
 
