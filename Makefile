@@ -13,7 +13,7 @@ cts_inputs = flow/hooks/post_cts.tcl $(wildcard flow/hooks/cts_*.tcl) constraint
 route_inputs = $(wildcard flow/hooks/route_*.tcl)
 eco_inputs = flow/hooks/eco_extract.tcl flow/hooks/eco_vt.tcl flow/hooks/eco_buffers.tcl constraints/func.sdc
 final_inputs = $(wildcard flow/hooks/final_*.tcl)
-physical_inputs = flow/config.mk flow/hooks.mk \
+physical_inputs = flow/config.mk flow/hooks.mk flow/release_1.0.def \
   $(filter-out $(cts_inputs) $(route_inputs) $(wildcard flow/hooks/eco_*.tcl) $(final_inputs),$(wildcard flow/hooks/*))
 
 .PHONY: libs synth floorplan place cts grt route eco final ci-flow clean FORCE

@@ -14,6 +14,9 @@ if {![info exists ::env(TEST_PINS_FREE)]} {
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# the edge that the top receives: every output port switches within 320 ps at the 10 fF load, the
+# limit of the kit's signal pins, so that the sign-off's electrical check judges the ports too
+set_max_transition 320 [all_outputs]
 
 # variation
 set_timing_derate -early -cell_delay 0.95

@@ -68,6 +68,13 @@ export SYNTH_ARGS = -noabc
 
 export POST_SYNTH_TCL = $(PROJECT_HOME)/flow/synth_report.tcl
 
+# ports
+# each data output's buffer is placed at its pin before global placement (flow/hooks/port_buffers.tcl);
+# the flow buffers the inputs itself, and global placement puts those buffers near their registers. The
+# input buffer is LVT, so that the routed ECO can still raise it to its RVT twin if the input's hold is
+# short at FF (flow/hooks/eco_vt.tcl); release 1.0's RVT input buffers could not be slowed without new wires
+export BUFFER_PORTS_ARGS = -inputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # floorplan, macros, pins, power grid, taps and scan
 include $(PROJECT_HOME)/flow/hooks.mk
 
@@ -97,6 +104,10 @@ export POST_CTS_TCL = $(PROJECT_HOME)/flow/hooks/post_cts.tcl
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CLOCK_BALANCE_QUANTILE = 0.99
 export CLOCK_BALANCE_TOLERANCE = 8
+# the input registers are clocked 10 ps ahead of the register target at SS. A lead of 18 or 25 ps (runs
+# v2 and a3) moved hold buffers from the input ports to the paths out of the input registers, which lead
+# the next stage by as much (u_input_stage: 851 and 935 hold buffers after the tree, against 206 on run
+# full5), and a lead of 25 ps left 1,601 delay buffers in the tree
 export CLOCK_INPUT_LEAD = 10
 # a register file's two clock pins load its macro buffer with 50 fF, which gave 67 ps at SS from a BUFx8
 # on run full2
@@ -114,10 +125,14 @@ export CLOCK_MACRO_FEED = 100
 export HOLD_SLACK_MARGIN = 5
 # input ports: on run full3 the paths from a data input through its buffers into a register read up to
 # 14.8 ps worse at FF at sign-off than the repair at global route had left them (u_input_stage.s0_vector[452]:
-# at least +5 ps repaired, -9.8 ps signed off), and the threshold swaps can't slow an RVT buffer; the SDC
-# moves those ports' minimum input delay 15 ps earlier in the flow, so they are repaired to 20 ps, about
-# 470 paths below that on full3 at FF; sign-off and the views keep the specification's 0
-export FLOW_INPUT_HOLD_MARGIN = 15
+# at least +5 ps repaired, -9.8 ps signed off), and release 1.0 moved those ports' minimum input delay 15 ps
+# earlier in the flow. On release 1.0 that cost 2,603 hold buffers, and the input endpoints that had one or
+# two of them signed off with a median of +26 to +35 ps at FF (the least +12.7 ps), while the unbuffered
+# ones kept at least +5.8 ps; the flow's own error on in_vector[477] was 15.5 ps, in the port's long net
+# (driving cell 42.1 ps against 28.9 extracted). 5 ps are kept, and the routed ECO raises the LVT input
+# buffer and the cells behind it for an input that extraction still finds short; sign-off and the views
+# keep the specification's 0
+export FLOW_INPUT_HOLD_MARGIN = 5
 export SETUP_SLACK_MARGIN = 25
 export SLEW_MARGIN = 35
 export CAP_MARGIN = 20

@@ -1,5 +1,10 @@
-# hold buffers of a database by path class
-# usage: DB=build/flow/results/asap7/egress_mirror/base/6_final.odb openroad -exit scripts/hold_buffers.tcl
+# hold buffers of a database by path class, and by the corner that asked for them
+# usage: DB=build/flow/results/asap7/egress_mirror/base/6_final.odb [HOLD_SLACKS="SS.tsv TT.tsv FF.tsv"]
+#        openroad -exit scripts/hold_buffers.tcl
+# HOLD_SLACKS are the endpoint slacks that scripts/hold_classes.tcl writes, one file a corner, named by
+# the corner. The corner that asked for a chain of hold buffers is the one at which the endpoints that
+# the chain feeds keep the least hold slack: with every corner repaired to the same margin, the binding
+# one. Without HOLD_SLACKS only the classes are given.
 read_db $::env(DB)
 set block [ord::get_db_block]
 
@@ -56,7 +61,8 @@ proc path_class { driver sinks } {
   set macro_sink 0
   set port_sink 0
   foreach sink $sinks {
-    if { [is_port $sink] } {
+    # an output port's own buffer stands for its port
+    if { [is_port $sink] || [string match port_buffer_* [[$sink getInst] getName]] } {
       set port_sink 1
       set scan_only 0
       continue
@@ -100,7 +106,76 @@ proc path_class { driver sinks } {
   return "other"
 }
 
+# endpoint slacks by corner
+set corners {}
+set slacks [dict create]
+if { [info exists ::env(HOLD_SLACKS)] } {
+  foreach file $::env(HOLD_SLACKS) {
+    set corner [file rootname [file tail $file]]
+    lappend corners $corner
+    set stream [open $file]
+    while { [gets $stream line] >= 0 } {
+      lassign [split $line \t] endpoint class slack
+      dict set slacks $corner $endpoint $slack
+    }
+    close $stream
+    if { [dict size [dict get $slacks $corner]] == 0 } {
+      error "$file holds no endpoint"
+    }
+  }
+}
+
+# the corner at which a chain's sinks keep the least slack; a sink that is no timing endpoint (a buffer
+# or gate in front of one) is passed
+proc asking_corner { sinks } {
+  global corners slacks
+  set best ""
+  # through buffers and gates, four cells deep at most, to the endpoints behind them
+  for { set depth 0 } { $depth < 4 } { incr depth } {
+    set next {}
+    foreach sink $sinks {
+      if { [is_port $sink] } {
+        lappend next $sink
+        continue
+      }
+      set inst [$sink getInst]
+      set output [$inst getFirstOutput]
+      if { ![[$inst getMaster] isSequential] && ![$inst isBlock] && $output ne "NULL" && [$output getNet] ne "NULL" } {
+        foreach load [[$output getNet] getITerms] {
+          if { [$load isInputSignal] } {
+            lappend next $load
+          }
+        }
+        foreach port [[$output getNet] getBTerms] {
+          lappend next $port
+        }
+      } else {
+        lappend next $sink
+      }
+    }
+    set sinks [lsort -unique $next]
+  }
+  foreach sink $sinks {
+    if { [is_port $sink] } {
+      set name [$sink getName]
+    } else {
+      set name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+      set name [string map {\\ {}} $name]
+    }
+    foreach corner $corners {
+      if { [dict exists $slacks $corner $name] } {
+        set slack [dict get $slacks $corner $name]
+        if { $best eq "" || $slack < [lindex $best 1] } {
+          set best [list $corner $slack]
+        }
+      }
+    }
+  }
+  return [expr { $best eq "" ? "no endpoint" : [lindex $best 0] }]
+}
+
 set counts [dict create]
+set by_corner [dict create]
 set total 0
 foreach inst [$block getInsts] {
   if { ![is_hold $inst] } {
@@ -116,7 +191,11 @@ foreach inst [$block getInsts] {
     set driver [lindex [$net getBTerms] 0]
   }
   lassign [chain $inst] buffers sinks
-  dict incr counts [path_class $driver $sinks] $buffers
+  set class [path_class $driver $sinks]
+  dict incr counts $class $buffers
+  if { [llength $corners] > 0 } {
+    dict incr by_corner "$class\t[asking_corner $sinks]" $buffers
+  }
 }
 
 set counted 0
@@ -127,4 +206,11 @@ foreach {class buffers} [lsort -stride 2 -index 1 -integer -decreasing $counts] 
 puts [format "%-24s %6d" total $total]
 if { $counted != $total } {
   error "$counted buffers classed of $total"
+}
+if { [llength $corners] > 0 } {
+  puts "\nby the corner that asked"
+  foreach key [lsort [dict keys $by_corner]] {
+    lassign [split $key \t] class corner
+    puts [format "%-24s %-12s %6d" $class $corner [dict get $by_corner $key]]
+  }
 }

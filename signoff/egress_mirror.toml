@@ -148,3 +148,9 @@ reason = "asynchronous reset port into its two-stage synchronizer on tm_clk"
 what = "constant_output"
 names = ["copy_start[0]", "copy_start[1]"]
 reason = "every template length (14, 18, 50 or 54) is 2 more than a multiple of 4, so copy_start = 56 - L always has bit 0 clear and bit 1 set, and the RTL ties both bits"
+
+# release 1.1 keeps release 1.0's pins and outline, which the top has placed and routed against;
+# the start holds only the outline and pins of release 1.0's layout (scripts/release_start.tcl)
+[frozen]
+start = "flow/release_1.0.def"
+keep = ["pins", "pin_order", "outline"]

@@ -87,9 +87,12 @@ proc swap_twins { delay scene target from to guard_delay guard latest_first } {
 }
 
 # hold
-# a path short of 2 ps of hold at the fast corner gets its LVT cells raised to RVT, latest first, as long
-# as each keeps 40 ps of setup slack at the slow corner
-puts "eco: [swap_twins min $fast 2 L R max 40 1] cells raised to RVT for hold"
+# a path short of the hold target at the fast corner gets its LVT cells raised to RVT, latest first, as long
+# as each keeps 40 ps of setup slack at the slow corner. The target is 8 ps: every hold path inside the
+# block keeps at least 6 ps at sign-off, for the few picoseconds that flat timing at a top reads worse than
+# the block alone, and this session's extraction has stood within 2 ps of the sign-off's at FF
+set hold_target [expr { [info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 8 }]
+puts "eco: [swap_twins min $fast $hold_target L R max 40 1] cells raised to RVT for hold"
 
 # setup
 # a path short of 2 ps of setup at the slow corner gets its RVT cells lowered to LVT while each keeps

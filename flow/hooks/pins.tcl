@@ -1,80 +1,58 @@
+# pins as released
+# every signal pin takes the layer, shape and place that it has in release 1.0's layout, read from the
+# outline and pins written from that layout (scripts/release_start.tcl), which the sign-off's frozen check
+# also compares the final layout with; the top has placed and routed against them
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set middle [expr { ([$die yMin] + [$die yMax]) / 2 }]
+set released [file join [file dirname [info script]] .. release_1.0.def]
 
-# the descriptor RAMs sit flush with the south core edge, so their top bounds the desc_ pins
-set descriptor_top ""
-foreach inst [$block getInsts] {
-  if { [string match *u_descriptor_queue* [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK" } {
-    set descriptor_top [expr { [$core yMin] + [[$inst getMaster] getHeight] }]
+set stream [open $released]
+set text [read $stream]
+close $stream
+if { ![regexp {\nPINS (\d+) ;\n(.*)\nEND PINS\n} $text -> count section] } {
+  utl::error FLW 320 "pin placement: no PINS section in $released"
+}
+
+set entries {}
+foreach line [split $section \n] {
+  if { [string match {    - *} $line] } {
+    lappend entries [string range $line 6 end]
+  } else {
+    lset entries end "[lindex $entries end] [string trim $line]"
   }
 }
-if { $descriptor_top eq "" } {
-  utl::error FLW 321 "pin placement: no descriptor RAM found"
+if { [llength $entries] != $count } {
+  utl::error FLW 324 "pin placement: [llength $entries] pins read of $count in $released"
 }
 
-set groups {in {} orig {} copy {} desc {} core {} scan {}}
+set placed 0
+foreach entry $entries {
+  if { [string match {*+ SPECIAL*} $entry] } {
+    continue
+  }
+  if { ![regexp {^(\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL \+ PORT \+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N ;$} \
+         $entry -> name layer_name x1 y1 x2 y2 x y] } {
+    utl::error FLW 321 "pin placement: can't read the entry [string range $entry 0 80] in $released"
+  }
+  set name [string map {\\ {}} $name]
+  set bterm [$block findBTerm $name]
+  if { $bterm eq "NULL" } {
+    utl::error FLW 322 "pin placement: port $name of release 1.0 is not in the netlist"
+  }
+  set layer [$tech findLayer $layer_name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [expr { $x + $x1 }] [expr { $y + $y1 }] [expr { $x + $x2 }] [expr { $y + $y2 }]
+  $bpin setPlacementStatus FIRM
+  incr placed
+}
+
+# every signal port of the netlist has its released place
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  switch -glob -- $name {
-    core_clk - core_rst_n { dict lappend groups core $name }
-    in_* { dict lappend groups in $name }
-    orig_* { dict lappend groups orig $name }
-    copy_* { dict lappend groups copy $name }
-    desc_* - tm_clk - tm_rst_n { dict lappend groups desc $name }
-    scan_* { dict lappend groups scan $name }
-    VDD - VSS { }
-    default { utl::error FLW 322 "pin placement: no edge for port $name" }
+  if { [$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0 } {
+    utl::error FLW 323 "pin placement: port [$bterm getName] has no place in release 1.0"
   }
 }
-
-# pins on the west and east edges alternate between M4 and M6 tracks, evenly
-# over each group's stretch, so that every usable track at the edge is reachable
-set layers {}
-foreach name {M4 M6} {
-  set layer [$tech findLayer $name]
-  lassign [[$block findTrackGrid $layer] getGridPatternY 0] offset count step
-  set width [expr { [$layer getWidth] / double($dbu) }]
-  set length [expr { 2 * ceil([$layer getArea] / $width * $dbu / 2) / $dbu }]
-  lappend layers [list $name $offset $step $width $length]
-}
-set stretches [list \
-  west [lrange [lsort -dictionary [dict get $groups in]] 0 [expr { [llength [dict get $groups in]] / 2 - 1 }]] \
-    [$die yMin] [expr { $middle - $dbu }] \
-  west [lrange [lsort -dictionary [dict get $groups in]] [expr { [llength [dict get $groups in]] / 2 }] end] \
-    [expr { $middle + $dbu }] [$die yMax] \
-  east [lsort -dictionary [dict get $groups orig]] $middle [$die yMax] \
-  east [lsort -dictionary [dict get $groups copy]] $descriptor_top $middle \
-  east [lsort -dictionary [dict get $groups desc]] [$die yMin] $descriptor_top]
-foreach {side names low high} $stretches {
-  set count [llength $names]
-  for { set i 0 } { $i < $count } { incr i } {
-    lassign [lindex $layers [expr { $i % 2 }]] layer offset step width length
-    set x [expr { $side eq "west" ? [$die xMin] / double($dbu) + $length / 2 : [$die xMax] / double($dbu) - $length / 2 }]
-    set y [expr { $low + (($high - $low) * (2 * $i + 1)) / (2 * $count) }]
-    set y [expr { $offset + $step * round(($y - $offset) / double($step)) }]
-    place_pin -pin_name [lindex $names $i] -layer $layer -location [list $x [expr { $y / double($dbu) }]] \
-      -pin_size [list $length $width] -force_to_die_boundary
-  }
-}
-
-# core clock and reset at the west centre, between the two halves of in_
-lassign [lindex $layers 1] layer offset step width length
-set y [expr { $offset + $step * round(($middle - $offset) / double($step)) }]
-foreach name [lsort [dict get $groups core]] shift {0 2} {
-  place_pin -pin_name $name -layer $layer -location [list [expr { [$die xMin] / double($dbu) + $length / 2 }] \
-    [expr { ($y + ($shift - 1) * $step) / double($dbu) }]] -pin_size [list $length $width] -force_to_die_boundary
-}
-
-# south edge: each chain's pair in its own eighth, from the west, enables at the centre
-set width [expr { [$die dx] / double($dbu) }]
-set center [expr { $width / 2 }]
-set_io_pin_constraint -pin_names {scan_en scan_mode} \
-  -region bottom:[expr { $center - 2 }]-[expr { $center + 2 }]
-for { set k 0 } { $k < 8 } { incr k } {
-  set_io_pin_constraint -pin_names [list "scan_in\[$k\]" "scan_out\[$k\]"] \
-    -region bottom:[expr { $k * $width / 8 }]-[expr { ($k + 1) * $width / 8 }]
-}
+puts "pin placement: $placed pins placed as in release 1.0"

@@ -34,6 +34,7 @@ proc distant_clock_pins { block reach } {
 
 set moved 0
 set buffers 0
+set beside 0
 set fed_nets {}
 dict for {net_name iterms} [distant_clock_pins $block [expr { 30 * $dbu }]] {
   while { [llength $iterms] > 0 } {
@@ -61,9 +62,25 @@ dict for {net_name iterms} [distant_clock_pins $block [expr { 30 * $dbu }]] {
       -location [list $x $y] -buffer_name clock_leaf_buffer -net_name clock_leaf_net
     incr moved [llength $group]
     incr buffers
+
+    # the new buffer hangs beside its leaf's buffer, on the net that feeds that buffer, rather than below it,
+    # so that its registers keep the leaf's depth in the balanced tree: on release 1.0, where it hung below,
+    # u_output_stage.orig_meta[63] was clocked one buffer late, 42.6 ps after the mean of the port
+    # registers at SS. Under a clock gate the buffer stays below the gate.
+    set leaf_driver [[[$block findNet $net_name] getFirstOutput] getInst]
+    if { ![string match ICG* [[$leaf_driver getMaster] getName]] } {
+      set new_buffer [[[[lindex $group 0] getNet] getFirstOutput] getInst]
+      [$new_buffer findITerm A] connect [[clock_input $leaf_driver] getNet]
+      set feed_net [[clock_input $leaf_driver] getNet]
+      lappend fed_nets [$feed_net getName]
+      incr beside
+    } else {
+      lappend fed_nets $net_name
+    }
   }
-  lappend fed_nets $net_name
 }
+puts "clock tree: $beside distant-register buffers beside their leaf's buffer"
+estimate_parasitics -placement
 puts "clock tree: $moved distant registers on $buffers new leaf buffers"
 
 # a delay or split buffer that now drives a wire out to a new leaf buffer gave 64 ps at the slow corner on

@@ -1,0 +1,103 @@
+egress_mirror spare cells
+=========================
+
+From release 1.1 the layout carries spare cells, so that a logic fix found
+after tape-out can be made by changing metal and vias only, with every base
+layer as released. flow/hooks/spare_cells.tcl places them once the logic
+has its global places (after the scan chains are stitched), fixed there and,
+apart from the flip-flops, kept from the resizer.
+
+Contents
+--------
+
+Each of the 30 clusters holds 16 cells and one tie cell, all LVT cells of
+the approved list, all named ``spare_<cluster>_<cell>_<n>``:
+
+===========================  ======  ===========================================
+Cell                         Count   Use in a fix
+===========================  ======  ===========================================
+INVx2_ASAP7_75t_L            3       inversion, a small delay
+NAND2x1_ASAP7_75t_L          3       AND and OR terms with the inverters
+NOR2x1_ASAP7_75t_L           3
+AOI21x1_ASAP7_75t_L          1       a gated select or an enable term
+OAI21x1_ASAP7_75t_L          1
+AOI22x1_ASAP7_75t_L          1       a two-input multiplexer with an inverter
+OAI22x1_ASAP7_75t_L          1
+BUFx2_ASAP7_75t_L            2       a repeater, or a hold delay on a short path
+SDFHx1_ASAP7_75t_L           1       a state bit (QN only), on scan as any flop
+TIELOx1_ASAP7_75t_L          1       holds every input of the cluster low
+===========================  ======  ===========================================
+
+That is 480 spare cells in all, about 0.9% of the design's placed cells,
+with 30 tie cells. Every input of a cluster (the flip-flop's D, SI, SE and
+CLK too) is tied low through the cluster's own tie cell; every output is
+open. The flip-flop's clock pin is tied, so the clock tree never reaches it;
+a fix that uses it joins its CLK to the nearest leaf net of the clock tree,
+which is a metal change as well, and adds one sink to that leaf.
+
+Spares are not counted among the design's cells in the run records: the
+placed-cell figures of runs/ and doc/release_notes.rst give them apart. The
+sign-off counts every cell it reads, spares included.
+
+Clusters
+--------
+
+Eighteen clusters stand on a grid of six columns by three rows over the
+middle band, which holds the logic; six stand beside the west edge's input
+registers and six beside the east edge's output registers, each at the mean
+place of one sixth of those registers taken along the edge. The places are
+computed on the database, so they follow the placement; those below are of
+run full6 (runs folder), from the flow's log (``spare cells: cluster``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - Where
+     - Centres (x, y in um)
+   * - m00 to m05
+     - middle band, lower row
+     - x 14.9, 40.5, 66.1, 91.8, 117.4, 143.0; y 97.2
+   * - m10 to m15
+     - middle band, middle row
+     - same x; y 118.0
+   * - m20 to m25
+     - middle band, upper row
+     - same x; y 138.8
+   * - w0 to w5
+     - input registers, west
+     - (4.1, 18.9), (5.4, 59.1), (3.8, 97.5), (5.9, 122.6), (6.8, 142.6), (20.2, 156.0)
+   * - e0 to e5
+     - output registers, east
+     - (150.8, 29.7), (146.9, 58.6), (145.3, 83.2), (128.5, 114.5), (129.6, 131.2), (138.7, 145.8)
+
+The layout picture (doc/images/egress_mirror_placed.png) marks the
+clusters.
+
+Metal-only fix
+--------------
+
+No tool here computes a functional patch; the fix is made by hand from the
+new RTL, in these steps (after the sign-off's closing notes, 'ECOs' and
+'ihp-sg13g2, at size'):
+
+1. Change the RTL, synthesize it, and find the gates that the change adds
+   in the changed registers' fan-in cones. Map them onto the spare cells
+   of the nearest cluster.
+2. In OpenROAD, from the release's 6_final.odb: read the sign-off's
+   parasitics for timing, then ``global_route -start_incremental``.
+3. Disconnect each used spare's inputs from the tie net and connect them to
+   the fix's nets; connect its output to its loads. Run
+   ``odb::dbWire_destroy`` on every net whose pins changed.
+4. ``global_route -end_incremental``, then ``detailed_route``. No cell is
+   added, moved, resized or removed, fillers included.
+5. Write the result as 6_1_fill.odb, with its SDC, under a new
+   FLOW_VARIANT, and run ``make do-6_report do-gds`` there.
+6. Sign off with the released 6_final.odb as the start of the frozen check
+   and ``keep = ["base_layers", "pins", "outline"]``: the same cells in the
+   same places, only wires and vias changed. The equivalence check then
+   compares the final netlist with the new RTL's synthesis.
+
+Not done here: no fix has been made with these cells. The flow of steps 2
+to 6 has not been run on this design; the sign-off's notes report it on
+another kit.
