@@ -182,6 +182,9 @@ parasitics of run full2     register files on one BUFx8 each                    
                                                                                           318.3 ps)
 the routed database with    one signal wire on M8                    check_floorplan.tcl  layers: 2 signal shapes above M7
 ``signal_wire_m8.tcl``
+the placed database with    one spare flip-flop's SE on scan_en      check_floorplan.tcl  scan: 1 input of the 30 spare
+``spare_input_loose.tcl``   rather than on its cluster's tie cell                         flip-flops not tied low
+                            (pilot of run full6, commit e342f45)                          (spare_m00_sdff_0/SE)
 ==========================  =======================================  ===================  =================================
 
 The bad GDS and the bad database are not kept, since the project commits no

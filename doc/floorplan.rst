@@ -349,7 +349,9 @@ pins         every pin placed on its edge and stretch, M4 or M6 west and
              east, M5 south, east pins spread over 90% of the edge
 scan         only SDFH flip-flops, SE on scan_en, eight chains from scan_in
              to scan_out each in one clock domain and not ending on a first
-             synchronizer stage, every flip-flop in one chain
+             synchronizer stage, every flip-flop in one chain; the spare
+             flip-flops (doc/spare_cells.rst) in none, every input of them
+             tied low
 layers       no signal wire, guide or pin above M7, supply pins on M8 and M9
 supply       every supply pin on a net of its kind, check_power_grid clean
 bands        every band at most 60% at placement

@@ -125,7 +125,7 @@ run_check settings {
     MACRO_PLACEMENT_TCL macros.tcl
     IO_CONSTRAINTS pins.tcl
     POST_FLOORPLAN_TCL scan_swap.tcl
-    POST_GLOBAL_PLACE_TCL scan_stitch.tcl
+    POST_GLOBAL_PLACE_TCL post_global_place.tcl
   }
   dict for {name value} $expected {
     if { ![info exists ::env($name)] } {
@@ -466,9 +466,24 @@ run_check scan {
   set plain {}
   set flops {}
   set unenabled 0
+  set spares 0
+  set loose_spares {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if { [$master getType] eq "BLOCK" || ![$master isSequential] || [string match ICG* [$master getName]] } {
+      continue
+    }
+    # a spare flip-flop (flow/hooks/spare_cells.tcl) is on no chain: every input of it is tied low
+    if { [string match spare_* [$inst getName]] } {
+      incr spares
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] } {
+          set driver [expr { [$iterm getNet] eq "NULL" ? "NULL" : [[$iterm getNet] getFirstOutput] }]
+          if { $driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]] } {
+            lappend loose_spares "[$inst getName]/[[$iterm getMTerm] getName]"
+          }
+        }
+      }
       continue
     }
     if { ![string match SDFH* [$master getName]] } {
@@ -483,6 +498,8 @@ run_check scan {
   }
   result scan [expr { [llength $plain] == 0 }] "[dict size $flops] scan flops, [llength $plain] other flops"
   result scan [expr { $unenabled == 0 }] "$unenabled scan flops with SE not on scan_en"
+  result scan [expr { [llength $loose_spares] == 0 }] \
+    "$spares spare flip-flops apart from the chains, [llength $loose_spares] inputs of them not tied low[expr { [llength $loose_spares] ? ": [lrange $loose_spares 0 4]" : "" }]"
 
   for { set k 0 } { $k < 8 } { incr k } {
     set wanted_domain [expr { $k < 7 ? "core_clk" : "tm_clk" }]
