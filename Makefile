@@ -165,7 +165,27 @@ signoff: $(STAMPS)/final.done
 	$(MAKE) views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR)/egress_mirror $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks integration-check || status=1; \
+	$(MAKE) hold-report || status=1; \
 	exit $$status
+
+# hold by path class at each corner, each corner in a session of its own, on the final layout with the
+# sign-off's parasitics, and the hold buffers by class and by the corner that asked for them
+HOLD_DIR = build/reports/hold
+HOLD_CORNERS = SS TT FF
+.PHONY: hold-report
+hold-report: $(addprefix $(HOLD_DIR)/,$(addsuffix .txt,$(HOLD_CORNERS)))
+	DB=$(RESULTS)/6_final.odb HOLD_SLACKS="$(addprefix $(HOLD_DIR)/,$(addsuffix .tsv,$(HOLD_CORNERS)))" \
+	  openroad -exit -no_init scripts/hold_buffers.tcl > $(HOLD_DIR)/buffers.txt 2>&1 || \
+	  { tail -5 $(HOLD_DIR)/buffers.txt; exit 1; }
+	cat $(HOLD_DIR)/SS.txt $(HOLD_DIR)/TT.txt $(HOLD_DIR)/FF.txt
+	sed -n '/^hold buffers by path class/,$$p' $(HOLD_DIR)/buffers.txt
+
+$(HOLD_DIR)/%.txt: FORCE
+	@mkdir -p $(HOLD_DIR)
+	LIBRARY_DIR=build/lib VIEW_ODB=$(RESULTS)/6_final.odb VIEW_CORNER=$* VIEW_SDC=constraints/func.sdc \
+	  VIEW_SPEF=$(SIGNOFF_DIR)/egress_mirror/parasitics/$*.spef HOLD_SLACKS=$(HOLD_DIR)/$*.tsv \
+	  openroad -exit -no_init scripts/hold_classes.tcl > $(HOLD_DIR)/$*.log 2>&1 || { tail -5 $(HOLD_DIR)/$*.log; exit 1; }
+	sed -n '/^hold by path class/,$$p' $(HOLD_DIR)/$*.log > $@
 
 # hand-off views
 include flow/views.mk

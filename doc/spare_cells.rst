@@ -57,7 +57,7 @@ run full6 (runs folder), from the flow's log (``spare cells: cluster``).
      - Centres (x, y in um)
    * - m00 to m05
      - middle band, lower row
-     - x 14.9, 40.5, 66.1, 91.8, 117.4, 143.0; y 97.2
+     - x 15.0, 40.6, 66.2, 91.9, 117.5, 143.1; y 97.1
    * - m10 to m15
      - middle band, middle row
      - same x; y 118.0
@@ -66,13 +66,17 @@ run full6 (runs folder), from the flow's log (``spare cells: cluster``).
      - same x; y 138.8
    * - w0 to w5
      - input registers, west
-     - (4.1, 18.9), (5.4, 59.1), (3.8, 97.5), (5.9, 122.6), (6.8, 142.6), (20.2, 156.0)
+     - (4.5, 19.4), (7.9, 59.1), (4.5, 94.3), (4.4, 114.2), (5.3, 133.3), (4.8, 151.5)
    * - e0 to e5
      - output registers, east
-     - (150.8, 29.7), (146.9, 58.6), (145.3, 83.2), (128.5, 114.5), (129.6, 131.2), (138.7, 145.8)
+     - (151.3, 30.3), (148.6, 60.0), (145.8, 82.9), (142.5, 109.8), (137.6, 128.5), (146.5, 145.8)
 
-The layout picture (doc/images/egress_mirror_placed.png) marks the
-clusters.
+Each cluster's cells lie within 1.0 um of its centre (the flow's log,
+``spare cells: 480 cells in 30 clusters``).
+
+The layout picture of release 1.0 (doc/images/egress_mirror_placed.png)
+has no spare cells; the picture of the first release with them is to mark
+the clusters.
 
 Metal-only fix
 --------------

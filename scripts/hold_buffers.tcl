@@ -198,6 +198,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+puts "hold buffers by path class"
 set counted 0
 foreach {class buffers} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
   puts [format "%-24s %6d" $class $buffers]

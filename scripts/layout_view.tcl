@@ -14,6 +14,10 @@ if { [info exists ::env(LAYOUT_ROUTING)] && $::env(LAYOUT_ROUTING) } {
   gui::set_display_controls "Instances/Physical/*" visible false
 }
 
+# the spare cells (doc/spare_cells.rst) stand out in the first highlight colour
+select -type Inst -name spare_* -highlight 0
+gui::clear_selections
+
 # one pixel for about 0.25 um
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
 save_image -resolution [expr { $height / 900.0 }] $::env(LAYOUT_PNG)

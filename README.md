@@ -161,7 +161,11 @@ about 13 minutes.
 in all on run full5, detailed routing 1 h 22 min on 8 threads and up to
 26 GB), builds the
 views, runs the whole `signoff run` and then `make -k checks
-integration-check`, and fails when any of them fails. `make signoff
+integration-check`, then `make hold-report`, and fails when any of them
+fails. `make hold-report` gives the worst hold per path class at SS, TT and
+FF (scripts/hold_classes.tcl, one session a corner, on the sign-off's
+parasitics) and the hold buffers by class and by the corner that asked for
+them (scripts/hold_buffers.tcl), in build/reports/hold. `make signoff
 SIGNOFF_ARGS=--record` also rewrites runs/signoff.csv. Stages: `make libs
 synth floorplan place cts grt route eco final`.
 Each stage keeps its database under build/flow and runs again only when the
