@@ -194,3 +194,70 @@ that covers it.
        twins, which share their layout. Taking the register off its buffer
        needed a new detailed route, which stopped with DRT-1231.
      - run full4
+   * - 22
+     - Release 1.0's output ports are buffered near their logic, so the wire
+       to the pin hangs on the port: orig_vector[497] switches in 496.4 ps
+       at SS with the 10 fF load, and 9 ports are over 320 ps at SS. The
+       constraints set no limit on ports, so the sign-off did not judge
+       them.
+     - serious
+     - Both SDCs limit every output port to 320 ps; each output's buffer is
+       placed at its pin before global placement (flow/hooks/port_buffers.tcl),
+       so the long wire, if any, lies inside the block under the cells'
+       limits.
+     - run elec10 (release 1.0 fails the electrical check with the limit),
+       run full6
+   * - 23
+     - The top has placed and routed against release 1.0's LEF, but the
+       flow placed the scan pins afresh on every run from the cells'
+       places, so a flow change could move a pin.
+     - serious
+     - Every pin is placed from the outline and pins written from release
+       1.0's layout (flow/release_1.0.def, scripts/release_start.tcl), and
+       the sign-off's frozen check holds pins, pin order and outline to it.
+     - frozen check on release 1.0 (0 changes), run full6
+   * - 24
+     - Release 1.0 spent 2,603 hold buffers on the input ports: the flow
+       moved their minimum delay 15 ps earlier for an error of its own
+       reading of the long port net (15.5 ps on in_vector[477]), and the
+       buffered inputs signed off with a median of +26 to +35 ps at FF.
+       Even without that margin an input is asked for about 45 ps of data
+       delay at FF (the derates on two whole clock paths, the uncertainty,
+       the hold time), against 15 ps that the port and its buffer give.
+     - minor
+     - Input margin 15 to 5 ps, and an LVT input buffer that the routed ECO
+       can raise. Input buffers at their pins (run v2) and larger input
+       leads (runs a3, v2) were tried and moved the buffers elsewhere.
+       Open: the count stays over the target.
+     - runs a3, v1 to v4, full6
+   * - 25
+     - The vector delay line's stages each hang below their own clock gate
+       on a four-level tree, and at sign-off their leaves spread over up to
+       40 ps at SS although the flow balanced them to 8 ps on placement
+       parasitics; at FF the capturing leaf of the worst path was 21 ps
+       after the launching one. Stages 1 to 3 take most of the delay line's
+       hold buffers.
+     - minor
+     - The routed ECO raises hold to 8 ps at FF by threshold swaps (run
+       ecot: the delay line from +2.0 to +5.0 ps). Open: the clock tree
+       itself.
+     - run ecot, run full6
+   * - 26
+     - A distant register's own clock buffer hung below its leaf's buffer,
+       one buffer late: u_output_stage.orig_meta[63] was the register 42.6
+       ps from the mean that set release 1.0's port skew.
+     - minor
+     - The buffer hangs beside its leaf's buffer, on the net that feeds it
+       (flow/hooks/post_cts.tcl); under a clock gate it stays below.
+       Moving the split before the balance instead (run a3, first try) left
+       a leaf 335 ps late.
+     - run full6
+   * - 27
+     - Release 1.0 has no spare cells, so a logic fix after tape-out would
+       need new base layers.
+     - minor
+     - 480 spare cells in 30 clusters (doc/spare_cells.rst), placed after
+       global placement, fixed and tied low; the floorplan check holds the
+       spare flip-flops off the chains with every input tied.
+     - run full6, tests/cases/checks/spare_input_loose.tcl
+

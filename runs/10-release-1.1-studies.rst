@@ -115,6 +115,45 @@ pins, 480 spare cells, and a 320 ps limit on the output ports.
      - 3,047
      - 3,461 hold buffers; hold +1.6 ps, setup +24.5 ps
 
+Two more runs started from commit 87561c2 (output buffers at their pins,
+input buffers left to the flow, lead 10 ps) while run full6 routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Changes tried
+     - Hold buffers after the tree
+     - At global route
+   * - v4
+     - input margin 0, hold margin 2 ps (full6 has 5 and 5)
+     - 2,565 (input port 1,510, delay line 621, input stage 184, scan 147)
+     - 2,780 hold buffers (input port 1,551, delay line 694, input stage
+       214, scan 203, copy path 90); hold -11.4 ps left by the repair,
+       setup +19.8 ps (flow's reading)
+   * - v5
+     - as v4, with the leaves balanced to the 90% quantile of the
+       register latencies in place of the 99%
+     - stopped after the tree: one leaf ended 553.7 ps after its target
+       and hold repair inserted 3 buffers for 2,591 short endpoints
+     - not reached
+
+Why an input still takes about three buffers (run full6 at global route,
+in_vector[100] at FF, the flow's reading): the port's buffer sits near the
+pin and the register near it, so the data reach the register 15 ps after
+the port. The register's clock arrives 32 ps after the reference register
+in the derated arrivals (about 26 ps of it the 5% derates on either whole
+clock path, which share only the root, and 6 ps because the input register
+is later than the reference at FF although it leads at SS), and the
+uncertainty (8 ps), the hold time (5.3 ps) and the flow's two margins
+(10 ps) come on top: 55 ps asked, 15 ps given, four buffers of 13 to 14 ps.
+
+The same layout as run full6 up to the tree reads 4,033 hold buffers after
+it and 4,348 at global route (input port 2,020, delay line 1,170, scan
+447, input stage 445, copy path 230). The margins alone take the count
+from 4,348 to 2,780, but leave the routed ECO to find about 19 ps on the
+worst endpoint, which threshold swaps have not reached on any run.
+
 What they decided. With the input buffers at their pins the data reaches
 an input register 13 ps after the port at FF (in_vector[100] on run v2,
 port buffer 10.4 ps), against 34 ps that the register's clock, the derates,
