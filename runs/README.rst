@@ -189,6 +189,46 @@ decided something are beside this table.
      - 0 (router), 0 (DRC check)
      - 153.792 x 231.120
      - 09-full5
+   * - elec10
+     - layout of full5 with the constraints of e342f45
+     - ``signoff --only electrical``: fails, 9 output ports over 320 ps at SS
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 153.792 x 231.120
+     - 10-release-1.1-studies
+   * - ecot
+     - routed database of full5, ECO stage of e342f45 (hold target 8 ps)
+     - ECO and final stage, ``signoff --only slack``
+     - ``+7.8``
+     - 0
+     - ``+4.8`` (FF)
+     - ``-``
+     - ``-``
+     - 153.792 x 231.120
+     - 10-release-1.1-studies
+   * - a3, v1, v2, v3
+     - working tree before e342f45 (port buffers at every pin; leads and margins varied)
+     - global route (a3: hold repair stopped with 1,122 endpoints short)
+     - a3 ``-193.4``; v2 ``+4.1``; v3 ``+24.5`` (flow)
+     - ``-``
+     - v2 ``+0.5``; v3 ``+1.6`` (flow)
+     - ``-``
+     - ``-``
+     - 153.792 x 231.120
+     - 10-release-1.1-studies
+   * - v4, v5
+     - 87561c2 with margins 0 and 2 ps (v5 also the 90% balance quantile)
+     - global route (v4); v5 stopped after the tree
+     - v4 ``+19.8`` (flow)
+     - 0
+     - v4 ``-11.4`` (flow)
+     - ``-``
+     - ``-``
+     - 153.792 x 231.120
+     - 10-release-1.1-studies
 
 runs/signoff.csv holds the main figures of the last recorded sign-off run (run full5). It
 is written by ``signoff run signoff/egress_mirror.toml --record`` and read by

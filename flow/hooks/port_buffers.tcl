@@ -41,20 +41,28 @@ foreach bterm [lsort -command { apply {{a b} { string compare [$a getName] [$b g
   }
   set master $output_master
 
-  # the port moves to a net of its own, and the buffer joins the two
-  set port_net [odb::dbNet_create $block "port_net_$name"]
-  $bterm disconnect
-  $bterm connect $port_net
-  set buffer [odb::dbInst_create $block $master "port_buffer_$name"]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  # the port keeps its net, which carries its name in the netlist, and the driver with any other loads
+  # moves to a net of its own, which the buffer joins to the port's: on run full6 the port had moved
+  # instead, and the net left behind kept the port's name, so that the written netlist drove each output
+  # from both the register and its buffer (1,545 loops and fighting drivers in the sign-off)
+  if { [llength [$net getBTerms]] != 1 } {
+    utl::error FLW 342 "port buffers: the net of $name reaches [llength [$net getBTerms]] ports"
+  }
+  incr count
+  set driver_net [odb::dbNet_create $block "port_driver_net_$count"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $driver_net
+  }
+  set buffer [odb::dbInst_create $block $master "port_buffer_$count"]
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
 
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set cost [place_fixed $buffer $x $y [expr { 20 * $dbu }] rows occupied]
   set farthest [expr { max($farthest, $cost / double($dbu)) }]
-  incr count
 }
 puts [format "port buffers: %d output ports buffered at their pins, each buffer within %.2f um of its pin" \
   $count $farthest]
