@@ -59,6 +59,10 @@ Without the delay, a flip-flop behind zero-delay clock buffers or a clock gate
 can take the value that its neighbour launched on the same edge, and a clock
 gate's latch can pass an enable that changed on the edge.
 
+The spare flip-flops (instances named ``spare_*``, doc/spare_cells.rst)
+are on no chain by design; the script counts them apart, and the sum of the
+chains' lengths must equal the other flip-flops of the netlist.
+
 The testbench (``scripts/checks/scan_shift_tb.sv``) first clocks core_clk alone
 at 100 MHz for chains 0 to 6 and then tm_clk alone for chain 7, so a chain that
 crosses into the other domain loses its pattern. Each chain gets its own

@@ -260,4 +260,21 @@ that covers it.
        global placement, fixed and tied low; the floorplan check holds the
        spare flip-flops off the chains with every input tied.
      - run full6, tests/cases/checks/spare_input_loose.tcl
+   * - 28
+     - The output port buffers moved each port to a new net and left the
+       old one, which kept the port's name, on the register. The written
+       netlist then joined that net to the port: every output had two
+       drivers (1,545 loops and fighting drivers).
+     - serious
+     - The port keeps its net and the driver moves to a new one
+       (flow/hooks/port_buffers.tcl); every output net carries its port's
+       name with one driver.
+     - run full6 (structure, equiv and rtl failed); a placement of a5fe47e
+   * - 29
+     - The spare flip-flops are on no scan chain, and the scan shift script
+       counted them as flops that no chain shifts.
+     - minor
+     - scripts/checks/scan_shift.py counts the instances named spare_*
+       apart; the floorplan check holds them tied low and off the chains.
+     - run full6; scan_chains_broken.v still fails
 

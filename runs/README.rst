@@ -229,6 +229,16 @@ decided something are beside this table.
      - ``-``
      - 153.792 x 231.120
      - 10-release-1.1-studies
+   * - full6
+     - e342f45, ``make signoff`` from a clean checkout; the routed-buffer ECO stopped by hand, final stage on at eaabb8e
+     - GDS; SIGNOFF FAIL (netlist of the output port buffers, fixed in a5fe47e; one scan input path -0.1 ps at FF)
+     - ``+15.7``
+     - 0
+     - ``-0.1`` (FF)
+     - 0
+     - 0 (router), 0 (DRC check)
+     - 153.792 x 231.120
+     - 11-full6
 
 runs/signoff.csv holds the main figures of the last recorded sign-off run (run full5). It
 is written by ``signoff run signoff/egress_mirror.toml --record`` and read by

@@ -9,6 +9,9 @@ CHAINS = {"core_clk": range(0, 7), "tm_clk": range(7, 8)}
 MATCH_BITS = 128
 FLOP = re.compile(r"(SDF|DFF)\w+_ASAP7_75t_(R|L|SL)$")
 LINE = re.compile(r"shift (core_clk|tm_clk) (\d+) in ([01xz]{8}) out ([01xz]{8})$")
+# spare flip-flops (flow/hooks/spare_cells.tcl) are on no chain by design, with every input tied low,
+# which the floorplan check holds; they are counted apart
+SPARE = re.compile(r"^\s*(\S+)\s+\\?(spare_\w+)\s*\(", re.M)
 
 
 def main():
@@ -23,6 +26,9 @@ def main():
     flops = sum(count for cell, count in counts.items() if FLOP.match(cell))
     scan_flops = sum(count for cell, count in counts.items() if cell.startswith("SDFH"))
     report.item(flops > 0, "netlist", f"{netlist}, {flops} flops, {scan_flops} of them SDFH")
+    spares = [name for cell, name in SPARE.findall(Path(netlist).read_text()) if FLOP.match(cell)]
+    report.item(True, "spares", f"{len(spares)} spare flip-flops, on no chain, counted apart")
+    flops -= len(spares)
 
     bench = Path(__file__).with_name("scan_shift_tb.sv")
     sources = common.cell_models(report, folder / "models") + common.macro_models(report) + [netlist, bench]
@@ -69,7 +75,7 @@ def main():
             else:
                 report.item(False, label, f"{length} flops on {clock}, {wrong} of {len(actual)} bits wrong")
 
-    report.item(total == flops, "all chains", f"{total} flops shifted, {flops} in the netlist")
+    report.item(total == flops, "all chains", f"{total} flops shifted, {flops} in the netlist besides the spares")
     report.finish()
 
 

@@ -99,29 +99,39 @@ with their integration check, the integration manual (doc/integration.rst),
 and the project's own scripts on the final netlist and GDS (doc/checks.rst,
 all pass).
 
-Release 1.1, in progress (targets of the job, with the runs that measured
-them; run full6 is the first routed layout of the 1.1 flow, commit e342f45):
-- Port edges (target 1): both SDCs limit every output port to 320 ps, and
-  each output's buffer stands at its pin. Release 1.0 fails that limit at
-  9 ports (run elec10, orig_vector[497] 496.4 ps at SS); on run full6's
-  routed layout, read with the ECO stage's extraction, the slowest output
-  port switches in 53.5 ps at SS and orig_vector[497] in 34.0 ps.
-- Pins and outline (target 2): placed from release 1.0's layout
-  (flow/release_1.0.def) and held by the sign-off's frozen check.
-- Hold inside the block (target 3): the routed ECO aims at +8 ps at FF.
-  On run full6 after the threshold swaps: FF delay line +3.7 ps (4
-  endpoints under +6), register to register +8.0, scan hop +8.0, register
-  to macro +8.6; TT and SS at least +9.7 ps. Not met yet. The integration
-  manual keeps asking the top to time hold flat.
-- Hold buffers (target 4, 2,258 or fewer): not met. Run full6 has 4,348 at
-  global route (release 1.0: 4,516); run v4, with smaller margins, 2,780.
-  What limits it is in runs/10-release-1.1-studies.rst: an input is asked
-  for about 45 ps of data delay at FF and gets 15, and the delay line's
-  stage trees are skewed at FF.
-- Bands (target 5), setup and the other figures (target 6): to be read on
-  a signed-off layout of the 1.1 flow.
-- Spare cells (target 7): 480 cells in 30 clusters (doc/spare_cells.rst);
-  the metal-only flow there has not been run.
+Release 1.1, in progress. Run full6 (runs/11-full6.rst) is the first
+routed layout of the 1.1 flow (commit e342f45); its sign-off failed, and
+what failed is fixed or open as below. Targets:
+- Port edges (target 1): met on run full6. Both SDCs limit every output
+  port to 320 ps, and each output's buffer stands at its pin. Release 1.0
+  fails that limit at 9 ports (run elec10, orig_vector[497] 496.4 ps at
+  SS); run full6 passes the sign-off's electrical check at every corner,
+  its slowest output port switching in 53.5 ps at SS.
+- Pins and outline (target 2): met on run full6. Placed from release 1.0's
+  layout (flow/release_1.0.def) and held by the sign-off's frozen check (0
+  changes).
+- Hold inside the block (target 3): not met. The routed ECO aims at +8 ps
+  at FF; on run full6 the FF delay line keeps +3.7 ps (4 endpoints under
+  +6), the other inside classes at least +8.0 ps at FF, +9.7 ps at TT and
+  +13.9 ps at SS. One scan input path missed hold by 0.1 ps at FF because
+  the ECO's routed-buffer branch was stopped (its route ran over the whole
+  block). The integration manual keeps asking the top to time hold flat.
+- Hold buffers (target 4, 2,258 or fewer): not met; 4,348 on run full6
+  (release 1.0: 4,516), 2,780 at global route on run v4 with smaller
+  margins. runs/10-release-1.1-studies.rst names the causes: an input is
+  asked for about 45 ps of data delay at FF and gets 15, and the delay
+  line's stage trees are skewed at FF.
+- Bands (target 5): not met; run full6 routed north 59.3%, middle 59.7%,
+  south 59.2% (58% wanted).
+- Other figures (target 6): on run full6 setup at SS +15.7 ps, port skew
+  25.9 ps, clock-pin slew 35.2 ps at TT; power and IR drop were not
+  measured, since they failed with the netlist of the port buffers.
+- Spare cells (target 7): 480 cells in 30 clusters on run full6
+  (doc/spare_cells.rst); the metal-only flow there has not been run.
+- Run full6's netlist drove every output from two cells (fixed in a5fe47e,
+  checked on a placement only), so structure, equiv, rtl, parasitics,
+  power, ir and the views failed there; no layout of the fixed flow has
+  been routed yet.
 
 Open and known weaknesses of release 1.0:
 - Hold at FF is +2.0 ps on the delay line and setup at SS +7.8 ps; the
