@@ -70,7 +70,8 @@ Why the failures
   commit has every output net named as its port with one driver.
 - scan shift: the 30 spare flip-flops were counted as flops that no chain
   shifted (10,165 shifted, 10,195 in the netlist). The script now counts
-  spares apart; on its bad input (scan_chains_broken.v) it still fails.
+  spares apart and passes on run full6's netlist (10,165 shifted, 30
+  spares apart); on its bad input (scan_chains_broken.v) it still fails.
 - record: the figures moved from release 1.0's (cell area 8,107 against
   7,858 um2, wire 873.6 against 831.2 mm; power not measured).
 - slack: the scan input path above.
