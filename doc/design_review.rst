@@ -249,8 +249,8 @@ that covers it.
      - minor
      - The buffer hangs beside its leaf's buffer, on the net that feeds it
        (flow/hooks/post_cts.tcl); under a clock gate it stays below.
-       Moving the split before the balance instead (run a3, first try) left
-       a leaf 335 ps late.
+       Moving the split before the balance instead (run a2) left a leaf
+       335 ps late.
      - run full6
    * - 27
      - Release 1.0 has no spare cells, so a logic fix after tape-out would

@@ -74,9 +74,9 @@ run full6 (runs folder), from the flow's log (``spare cells: cluster``).
 Each cluster's cells lie within 1.0 um of its centre (the flow's log,
 ``spare cells: 480 cells in 30 clusters``).
 
-The layout picture of release 1.0 (doc/images/egress_mirror_placed.png)
-has no spare cells; the picture of the first release with them is to mark
-the clusters.
+doc/images/egress_mirror_full6_placed.png, the final layout of run full6,
+shows the clusters in green (scripts/layout_view.tcl marks every instance
+named ``spare_*``). The layout picture of release 1.0 has no spare cells.
 
 Metal-only fix
 --------------

@@ -82,6 +82,21 @@ slack). The ECO stage now aims at +8 ps (flow/hooks/eco_vt.tcl).
 Runs to global route
 --------------------
 
+Two earlier tries of the same working tree stopped before global route
+and decided how the port buffers and the distant-register buffers are
+built:
+
+- a1: port buffers kept from the resizer. Timing-driven global placement
+  stopped with RSZ-3006 on the first register net that it would buffer on
+  the way to its port; without the keep mark, the resizer grew scan_en's
+  fixed buffer to a BUFx8 in place, over a tap (DPL-0033). The buffers are
+  now fixed through global placement only, then left to legalization.
+- a2: the distant registers' own clock buffers made before the leaves
+  were balanced. The balance then ended with one leaf 335 ps after its
+  target, 2,384 delay buffers, and setup repair after the tree at -246.8
+  ps; stopped after the tree. The buffers are now made after the balance
+  and hung beside their leaf's buffer.
+
 All four start from the committed release 1.0 flow with release 1.0's pins
 and outline (read from flow/release_1.0.def), output port buffers at their
 pins, 480 spare cells, and a 320 ps limit on the output ports.

@@ -57,6 +57,40 @@ gatesim, bench, coverage, mutants.
   other 19. The ECO raised 1,414 cells to RVT for hold and lowered 1 for
   setup.
 
+Picture and report excerpts
+---------------------------
+
+doc/images/egress_mirror_full6_placed.png is the final layout of the run
+(scripts/layout_picture.tcl on its 6_final.odb), with the 30 spare-cell
+clusters in green: eighteen over the middle band, six along the west edge
+and six along the east edge.
+
+The sign-off's verdict and its failing items (build/signoff/egress_mirror,
+``make signoff`` at eaabb8e on the layout of e342f45)::
+
+   FAIL  structure  fail loop: 1545 combinational loops not listed under [[allow]] what = "loop"
+                    fail drivers: 1545 nets with drivers that can fight not listed under [[allow]] what = "drivers"
+   FAIL  equiv      fail outputs: 1545 of 1547 outputs differ from the synthesised netlist
+   FAIL  parasitics fail SS: 3102 of 56013 loaded nets have no or partial parasitics
+   FAIL  slack      fail hold/func/FF: -0.000115 ns (at least 0), scan_in[1] to u_vector_delay.gen_stage[3].vector[28]$_DFF_P_/SI
+   ERROR power      the parasitics do not fit the layout (net port_buffer_desc_copy\[52\] not found)
+   FAIL  record     fail cell_area_um2: 8107.4, recorded as 7857.5 (within 157)
+   PASS  frozen     pins: 0 changes; pin_order: 0 changes; outline: 0 changes
+   PASS  electrical 13 of 13 items passed
+   SIGNOFF FAIL egress_mirror (not signed off): 21 passed; failed: equiv, rtl, structure, power, ir, parasitics, slack, rebuilt, record
+
+``make hold-report`` at FF (ps; endpoints; of them under +6 ps)::
+
+   delay line                    3.7   3738      4
+   input port                    7.6    646      0
+   macro to register           148.8   1222      0
+   output port                  43.0   1553      0
+   register to clock gate      120.1     20      0
+   register to macro             8.6   1892      0
+   register to register          8.0   4539      0
+   scan hop                      8.0  10157      0
+   scan input port              -0.1      8      2
+
 Why the failures
 ----------------
 

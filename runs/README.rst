@@ -209,6 +209,16 @@ decided something are beside this table.
      - ``-``
      - 153.792 x 231.120
      - 10-release-1.1-studies
+   * - a1, a2
+     - working tree before e342f45 (port buffers kept from the resizer; distant-register buffers before the balance)
+     - a1: global placement (RSZ-3006), then detailed placement (DPL-0033); a2: clock tree, stopped
+     - a2 ``-246.8`` (repair after the tree)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 153.792 x 231.120
+     - 10-release-1.1-studies
    * - a3, v1, v2, v3
      - working tree before e342f45 (port buffers at every pin; leads and margins varied)
      - global route (a3: hold repair stopped with 1,122 endpoints short)

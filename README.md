@@ -40,7 +40,7 @@ with, so its lock check was not applicable). Every project script and the
 integration check passed in the same run, and its `--record` wrote the runs/signoff.csv that is committed.
 `signoff run signoff/egress_mirror.toml --release` on full5's layout, run
 from this repository with the lock and the recorded figures compared,
-reads SIGNOFF PASS with 30 checks passed. signoff/pending is empty.
+reads SIGNOFF PASS with 30 checks passed. signoff/pending was empty at release 1.0 (commit 456fca2).
 doc/release_notes.rst lists what release 1.0 contains and what was not run;
 the run record *full5: one clean-checkout make signoff of main* (runs
 folder) gives its stage times (2 h 16 min in all, 1 h 22 min of it
@@ -101,7 +101,10 @@ all pass).
 
 Release 1.1, in progress. Run full6 (runs/11-full6.rst) is the first
 routed layout of the 1.1 flow (commit e342f45); its sign-off failed, and
-what failed is fixed or open as below. Targets:
+what failed is fixed or open as below. Its final layout, with the spare
+cells in green, is doc/images/egress_mirror_full6_placed.png. Every miss
+stands in signoff/pending with its figure (sign-off items under
+egress_mirror:, the job's own targets under release-1.1:). Targets:
 - Port edges (target 1): met on run full6. Both SDCs limit every output
   port to 320 ps, and each output's buffer stands at its pin. Release 1.0
   fails that limit at 9 ports (run elec10, orig_vector[497] 496.4 ps at
