@@ -83,9 +83,9 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	touch $@
 
 # threshold swaps, then (flow/hooks/eco_buffers.tcl) the clock gates of late port registers lowered to
-# LVT, and hold buffers in front of any register input that the swaps leave short, routed in place; that
-# step routes nothing when no input is short, and writes nothing when its route ends with violations, so
-# the swapped layout goes on
+# LVT, and, only with ECO_ROUTED_BUFFERS=1, hold buffers in front of any register input that the swaps
+# leave short, routed in place; that step routes nothing when no input is short, and writes nothing when
+# its route ends with violations or an error, so the swapped layout goes on
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
 	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.spef $(RESULTS)/5_5_eco.odb
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run

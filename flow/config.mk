@@ -133,6 +133,10 @@ export HOLD_SLACK_MARGIN = 5
 # buffer and the cells behind it for an input that extraction still finds short; sign-off and the views
 # keep the specification's 0
 export FLOW_INPUT_HOLD_MARGIN = 5
+# scan inputs: with the 5 ps above, run full6 signed off scan_in[1] at -0.1 ps at FF, the only hold miss of
+# its sign-off, whose routed hold buffer would have needed a detailed route of the whole block; release 1.0
+# had 15 ps on them and kept +12.7 ps at FF with 25 buffers on its eight scan inputs, so they keep 15 ps
+export FLOW_SCAN_INPUT_HOLD_MARGIN = 15
 export SETUP_SLACK_MARGIN = 25
 export SLEW_MARGIN = 35
 export CAP_MARGIN = 20

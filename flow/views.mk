@@ -17,8 +17,9 @@ VIEW_FILES = $(VIEWS_DIR)/egress_mirror.gds $(VIEWS_DIR)/egress_mirror.v $(VIEWS
   $(VIEW_MODEL_SDC) $(VIEW_SPEF) $(VIEW_LIBERTY)
 
 # the functional SDC leaves the test pins free when the flow's TEST_PINS_FREE is set, and repairs the input
-# ports to an earlier minimum delay when FLOW_INPUT_HOLD_MARGIN is set; the views take neither
-VIEW_ENVIRONMENT = env -u TEST_PINS_FREE -u FLOW_INPUT_HOLD_MARGIN FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) \
+# ports to an earlier minimum delay when FLOW_INPUT_HOLD_MARGIN or FLOW_SCAN_INPUT_HOLD_MARGIN is set; the views
+# take none of them
+VIEW_ENVIRONMENT = env -u TEST_PINS_FREE -u FLOW_INPUT_HOLD_MARGIN -u FLOW_SCAN_INPUT_HOLD_MARGIN FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) \
   LIBRARY_DIR=$(VIEW_LIBRARY_DIR) VIEW_ODB=$(VIEW_ODB)
 
 # $(1) variables, $(2) script, $(3) log; a failed session shows the end of its log

@@ -11,9 +11,9 @@ foreach scene $::env(CORNERS) {
 # the port budgets count from the mean clock arrival at the registers, which the routed tree moves;
 # 5_route.sdc holds the reference register chosen after the tree, so the project's constraints are read
 # again on the routed layout, as the sign-off reads them
-# the flow's earlier minimum input delay (FLOW_INPUT_HOLD_MARGIN) is left out, so that this stage judges
+# the flow's earlier minimum input delays (FLOW_INPUT_HOLD_MARGIN, FLOW_SCAN_INPUT_HOLD_MARGIN) are left out, so that this stage judges
 # the specification's budgets as the sign-off does
-unset -nocomplain ::env(FLOW_INPUT_HOLD_MARGIN)
+unset -nocomplain ::env(FLOW_INPUT_HOLD_MARGIN) ::env(FLOW_SCAN_INPUT_HOLD_MARGIN)
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
@@ -164,8 +164,12 @@ proc route_buffers { block fixes } {
   puts "eco: [llength $fixes] endpoints, [llength $nets] nets to route again"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  # a router that stops with an error (DRT-1231 on run full4) drops the buffered layout, as violations do
+  if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+                  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 } message] } {
+    puts "eco: the router stopped ($message); the buffered layout is dropped"
+    return
+  }
 
   # a route that ends with violations is not kept: the stage then writes nothing, and make carries the
   # database from before the buffers on, with its hold miss for the sign-off to report
@@ -185,6 +189,16 @@ proc route_buffers { block fixes } {
 
 if { [llength $fixes] > 0 && $worst_hold >= $hold_trigger } {
   puts "eco: no register input under $hold_trigger ps of hold, [llength $fixes] under $hold_target ps left as they are"
+  set fixes {}
+}
+# the routed branch detail-routes the whole block again, however few the buffers: on run ecob (release
+# 1.0's layout, 8 endpoints) and runs full4 and full6 (one net each) the router's first pass took 14 to 18
+# minutes and left 286 to 410 violations, which the next passes barely reduced (279 after the second on
+# ecob and full4); full4's third pass stopped with DRT-1231 and full6's was stopped by hand after 25
+# minutes. It therefore runs only with ECO_ROUTED_BUFFERS=1. Without it the endpoints are listed, the
+# layout keeps its wires, and the sign-off reports whatever hold is still short
+if { [llength $fixes] > 0 && !([info exists ::env(ECO_ROUTED_BUFFERS)] && $::env(ECO_ROUTED_BUFFERS)) } {
+  puts "eco: [llength $fixes] register inputs under $hold_target ps (worst [format %.1f $worst_hold] ps) left as they are: routed hold buffers are off (ECO_ROUTED_BUFFERS)"
   set fixes {}
 }
 if { [llength $fixes] == 0 } {
