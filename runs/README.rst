@@ -249,6 +249,26 @@ decided something are beside this table.
      - 0 (router), 0 (DRC check)
      - 153.792 x 231.120
      - 11-full6
+   * - ecoc
+     - 5668a43 with a trial clock-cell pass in the ECO, on run full6's routed database
+     - ECO threshold swaps (no new routing); 0 clock cells passed the guards
+     - ``-``
+     - ``-``
+     - 20 paths under 8 ps at FF (flow's extraction)
+     - ``-``
+     - ``-``
+     - 153.792 x 231.120
+     - 12-release-1.1-tree-studies
+   * - ctsb, ctsc
+     - 5668a43 with the leaves balanced again after the post-tree steps (ctsc: balanced at FF), on run full6's placement
+     - clock tree stage; hold buffers 4,197 (ctsb) and 4,894 (ctsc) against 4,033
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 153.792 x 231.120
+     - 12-release-1.1-tree-studies
 
 runs/signoff.csv holds the main figures of the last recorded sign-off run (run full5). It
 is written by ``signoff run signoff/egress_mirror.toml --record`` and read by
