@@ -108,6 +108,21 @@ stage's database by scripts/hold_buffers.tcl.
      - 2,048
      - 4,894 (2,141, 1,569, 447, 394, 316)
 
+Run ctsd: the delay line's gates on one feed
+--------------------------------------------
+
+The seven stage gates of the delay line were taken off their nets before
+the balance and hung on one BUFx16f below the root buffer, at their
+centroid (x 72.6, y 88.2 um); three clock buffers left without loads were
+removed. The gates then came early (leaves from 357.4 ps at SS against a
+target of 499.4 ps), the balance padded each stage below its gate with
+2,660 delay buffers in all (1,468 on full6), which is clock path that the
+stages do not share, and the stage took 7,357 hold buffers (input port
+3,250, delay line 2,256, scan hop 770, copy path 517, output stage 463).
+A common feed helps only with the padding above it, which the balance of
+flow/hooks/cts_tree.tcl cannot place (it pads in front of each leaf's
+driver). Not adopted.
+
 What they decided. A tree balanced at SS after its last edit (ctsb) cut
 the register skew by 28 ps at SS and 18 ps at FF, and the hold buffers
 moved between classes but did not fall: the input stage's went from 391
@@ -121,7 +136,9 @@ clock paths that a hop does not share, 8 ps of uncertainty, 5.6 ps of hold
 time and the flow's 5 ps margin, against about 49 ps of data on a delay
 line hop), not from the skew alone; a skew that helps one class costs the
 next. What would reduce them is less clock path that a hop or an input
-port does not share: the seven delay-line gates fed from one net (the
-pair above shares only the clock port), and a shorter insertion delay
-(about 270 ps at FF, of which the derates take 5% on each side). Neither
-was tried in this job. The tree of main is unchanged.
+port does not share: the seven delay-line gates fed from one net with
+their stages padded above it, not below (run ctsd shows the first half
+without the second), and a shorter insertion delay (about 270 ps at FF,
+of which the derates take 5% on each side). Both need a balance that
+pads a shared net, which the flow's balance does not do; they were not
+tried further in this job. The tree of main is unchanged.

@@ -259,9 +259,9 @@ decided something are beside this table.
      - ``-``
      - 153.792 x 231.120
      - 12-release-1.1-tree-studies
-   * - ctsb, ctsc
-     - 5668a43 with the leaves balanced again after the post-tree steps (ctsc: balanced at FF), on run full6's placement
-     - clock tree stage; hold buffers 4,197 (ctsb) and 4,894 (ctsc) against 4,033
+   * - ctsb, ctsc, ctsd
+     - 5668a43 with the leaves balanced again after the post-tree steps (ctsc: balanced at FF), or (ctsd) the delay line's gates on one feed buffer, on run full6's placement
+     - clock tree stage; hold buffers 4,197 (ctsb), 4,894 (ctsc) and 7,357 (ctsd) against 4,033
      - ``-``
      - ``-``
      - ``-``
