@@ -123,6 +123,22 @@ A common feed helps only with the padding above it, which the balance of
 flow/hooks/cts_tree.tcl cannot place (it pads in front of each leaf's
 driver). Not adopted.
 
+Runs cts8b and cts8q: run full8's placement
+-------------------------------------------
+
+Run full8 (a clean-checkout run of f7f10f5, recorded apart) built a
+different tree from the same flow: its placement differs from run full6's
+(the output port buffers' nets are now made in another order), and the
+clock tree stage ended with 4,849 hold buffers (input port 1,978, delay
+line 1,362, copy path 903, scan hop 304) against run full6's 4,033, with
+the leaves from -13.2 to +65.3 ps of their target after the balance. On
+that placement, the leaves balanced again after the post-tree steps
+(cts8b, as ctsb: -7.9 to +28.0 ps after 96 more delay buffers) gave 4,906
+hold buffers, and a balance to the latest leaf in place of the 99%
+quantile (cts8q: target 450.4 ps in place of 439.7 ps, 1,953 delay
+buffers) gave 4,859. The count after the tree moves by a fifth between
+two placements of one netlist, and neither balance moved it.
+
 What they decided. A tree balanced at SS after its last edit (ctsb) cut
 the register skew by 28 ps at SS and 18 ps at FF, and the hold buffers
 moved between classes but did not fall: the input stage's went from 391

@@ -269,6 +269,16 @@ decided something are beside this table.
      - ``-``
      - 153.792 x 231.120
      - 12-release-1.1-tree-studies
+   * - cts8b, cts8q
+     - f7f10f5 on run full8's placement, with the leaves balanced again (cts8b) or balanced to the latest leaf (cts8q)
+     - clock tree stage; hold buffers 4,906 (cts8b) and 4,859 (cts8q) against full8's 4,849
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 153.792 x 231.120
+     - 12-release-1.1-tree-studies
 
 runs/signoff.csv holds the main figures of the last recorded sign-off run (run full5). It
 is written by ``signoff run signoff/egress_mirror.toml --record`` and read by
