@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_DIR) -f $(FLOW_HOME)/Makefile \
 synth_inputs = $(wildcard rtl/*.sv) constraints/func.sdc flow/config.mk flow/synth_report.tcl build/lib/inputs.sha256
 cts_inputs = flow/hooks/post_cts.tcl $(wildcard flow/hooks/cts_*.tcl) constraints/func.sdc
 route_inputs = $(wildcard flow/hooks/route_*.tcl)
-eco_inputs = flow/hooks/eco_extract.tcl flow/hooks/eco_vt.tcl flow/hooks/eco_buffers.tcl constraints/func.sdc
+eco_inputs = flow/hooks/eco_extract.tcl flow/hooks/eco_port_names.tcl flow/hooks/eco_vt.tcl flow/hooks/eco_buffers.tcl constraints/func.sdc
 final_inputs = $(wildcard flow/hooks/final_*.tcl)
 physical_inputs = flow/config.mk flow/hooks.mk flow/release_1.0.def \
   $(filter-out $(cts_inputs) $(route_inputs) $(wildcard flow/hooks/eco_*.tcl) $(final_inputs),$(wildcard flow/hooks/*))

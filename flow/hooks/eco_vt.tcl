@@ -1,5 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_drt.odb 5_route.sdc
+
+# output port nets named as their ports (flow/hooks/eco_port_names.tcl); the database written below, and so
+# every later stage and view, carries these names
+source [file join [file dirname [info script]] eco_port_names.tcl]
+name_port_nets [ord::get_db_block]
 set_propagated_clock [all_clocks]
 lassign $::env(CORNERS) slow fast
 

@@ -41,22 +41,18 @@ foreach bterm [lsort -command { apply {{a b} { string compare [$a getName] [$b g
   }
   set master $output_master
 
-  # the port keeps its net, which carries its name in the netlist, and the driver with any other loads
-  # moves to a net of its own, which the buffer joins to the port's: on run full6 the port had moved
-  # instead, and the net left behind kept the port's name, so that the written netlist drove each output
-  # from both the register and its buffer (1,545 loops and fighting drivers in the sign-off)
-  if { [llength [$net getBTerms]] != 1 } {
-    utl::error FLW 342 "port buffers: the net of $name reaches [llength [$net getBTerms]] ports"
-  }
+  # the port moves to a net of its own, and the buffer joins the two; the driver's net keeps the port's
+  # name until flow/hooks/eco_port_names.tcl gives it to the port's net after routing. Made the other way
+  # round (the port keeping its net, run full8), the nets came in another order, and the placement, the
+  # tree and the hold repair that followed from it differed: 6,489 hold buffers at global route against
+  # 4,348 and 4,326 on runs full6 and v6r, 19 router violations left, and 73 pins over the slew limit at SS
   incr count
-  set driver_net [odb::dbNet_create $block "port_driver_net_$count"]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $driver_net
-  }
-  set buffer [odb::dbInst_create $block $master "port_buffer_$count"]
-  [$buffer findITerm A] connect $driver_net
-  [$buffer findITerm Y] connect $net
+  set port_net [odb::dbNet_create $block "port_net_$name"]
+  $bterm disconnect
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block $master "port_buffer_$name"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
 
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
