@@ -266,10 +266,13 @@ that covers it.
        netlist then joined that net to the port: every output had two
        drivers (1,545 loops and fighting drivers).
      - serious
-     - The port keeps its net and the driver moves to a new one
-       (flow/hooks/port_buffers.tcl); every output net carries its port's
-       name with one driver.
-     - run full6 (structure, equiv and rtl failed); a placement of a5fe47e
+     - First (a5fe47e) the port kept its net and the driver moved to a
+       new one; that changed the placement (row 30). Now the nets are
+       made as before and, in the ECO stage, each output port's net takes
+       the port's name and the driver's net becomes
+       port_driver_net_<port> (flow/hooks/eco_port_names.tcl).
+     - run full6 (structure, equiv and rtl failed); run full8 (passed,
+       first fix); run full6's final layout renamed (passed, second fix)
    * - 29
      - The spare flip-flops are on no scan chain, and the scan shift script
        counted them as flops that no chain shifts.
@@ -277,4 +280,39 @@ that covers it.
      - scripts/checks/scan_shift.py counts the instances named spare_*
        apart; the floorplan check holds them tied low and off the chains.
      - run full6; scan_chains_broken.v still fails
-
+   * - 30
+     - The flow's result follows the order in which the output port
+       buffers' nets are made: with the driver moved to a new net (row 28,
+       first fix) the placement, the clock tree and the hold repair came
+       out otherwise, and run full8 took 6,489 hold buffers at global
+       route against 4,348, left 19 router violations (4 shorts in the
+       sign-off's LVS), 73 pins over the slew limit at SS and hold misses
+       of up to -14.6 ps at FF.
+     - serious
+     - The nets are made in release 1.0's order again and renamed after
+       routing (row 28). Run v6r, that order on the flow of f7f10f5,
+       rebuilt run full6's tree (1,468 delay buffers, 192 leaves lifted)
+       and 4,326 hold buffers at global route. Open: the sensitivity
+       itself; a change anywhere before the tree can move the hold
+       buffers by a fifth or more.
+     - runs full8, v6r, cts8b, cts8q
+   * - 31
+     - The ECO's routed hold buffers need a detailed route of the whole
+       block, which never converged on this design (286 to 410 violations
+       after the first pass of 14 to 18 minutes; DRT-1231 on run full4).
+     - minor
+     - The branch runs only with ECO_ROUTED_BUFFERS=1, and a router error
+       drops its layout. The scan inputs keep a 15 ps hold margin of their
+       own in the flow, for the scan_in[1] miss that sent run full6 into
+       the branch.
+     - runs ecob, full4, full6
+   * - 32
+     - The tree's balance is undone after it: the distant registers'
+       buffers and the raised delay buffers took run full6's register
+       leaves from 468-497 ps to 417-507 ps at SS (register skew 74.3 ps).
+     - minor
+     - Balancing the leaves again after those steps (run ctsb) cut the
+       skew to 46.4 ps at SS but moved hold buffers between classes
+       (4,197 against 4,033). Not adopted; the hold buffers follow from
+       the derated clock paths that a hop does not share.
+     - runs ctsb, ctsc, ctsd, cts8b, cts8q
