@@ -125,6 +125,11 @@ namespace eval block_sdc {
   }
   proc set_driving_cell { args } {
   }
+  # the transition limit on the output ports (from release 1.1) is a design rule, not a budget: it is
+  # set on the top's ports as it stands and changes no slack
+  proc set_max_transition { value objects } {
+    ::set_max_transition $value [named $objects]
+  }
   proc is_object { word } {
     return [expr { [llength $word] == 2 && [lindex $word 0] in {ports clocks pins cells lib_cells} }]
   }
@@ -175,7 +180,8 @@ foreach kind {ports clocks pins cells lib_cells} {
 }
 $reader eval { proc current_design { args } {} }
 foreach command {create_clock set_clock_uncertainty set_propagated_clock set_case_analysis set_load
-                 set_timing_derate set_driving_cell set_max_delay set_false_path set_input_delay set_output_delay} {
+                 set_timing_derate set_driving_cell set_max_transition set_max_delay set_false_path set_input_delay
+                 set_output_delay} {
   $reader alias $command block_sdc::$command
 }
 $reader invokehidden source $::env(VIEW_BLOCK_SDC)
