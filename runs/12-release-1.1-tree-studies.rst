@@ -1,5 +1,5 @@
 Release 1.1 studies: the clock-cell ECO and the tree's balance
-=============================================================
+==============================================================
 
 These runs started from run full6's databases (commit e342f45; the clock
 hooks are unchanged on main) and tried two more fixes for the hold targets

@@ -279,6 +279,26 @@ decided something are beside this table.
      - ``-``
      - 153.792 x 231.120
      - 12-release-1.1-tree-studies
+   * - full8
+     - f7f10f5, ``make signoff`` from a clean checkout (port nets made the other way round, since reverted)
+     - GDS; SIGNOFF FAIL (19 router violations and 4 shorts, hold -14.6 ps at FF, 73 slew misses, middle band 61.7%)
+     - ``+1.4``
+     - 0
+     - ``-14.6`` (FF)
+     - 0
+     - 19 (router), 0 (DRC check)
+     - 153.792 x 231.120
+     - 13-full8
+   * - v6r
+     - f7f10f5 with the port nets made in run full6's order
+     - global route: 4,326 hold buffers, hold +5.0 ps (flow); then routed on, with the ECO's renaming copied in (a check of the renaming, not a release)
+     - ``-``
+     - ``-``
+     - ``+5.0`` (flow)
+     - 0
+     - ``-``
+     - 153.792 x 231.120
+     - 13-full8
 
 runs/signoff.csv holds the main figures of the last recorded sign-off run (run full5). It
 is written by ``signoff run signoff/egress_mirror.toml --record`` and read by

@@ -1,0 +1,133 @@
+full8: the port nets made the other way round
+=============================================
+
+Run full8 is one ``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout of commit f7f10f5 into an empty build folder, on this machine
+(4 threads a stage, 8 for detailed routing). It is the first routed layout
+of the output port buffers as commit a5fe47e made them (the port keeping
+its net, the driver moved to a new one), with the scan inputs' 15 ps hold
+margin and the routed-buffer ECO off. It read **SIGNOFF FAIL**, and its
+layout is not a release.
+
+Result
+------
+
+Sign-off (build/signoff/egress_mirror/report.json of the run): 24 checks
+passed, among them structure, equiv, rtl, parasitics, power, ir, frozen,
+clocks, drc, gatesim, bench, coverage and mutants. The netlist of the
+output port buffers, which failed structure, equiv and rtl on run full6,
+passed them here. Failed:
+
+- routing: the router stopped after its 10 passes with 19 violations
+  (shorts on M2, M3 and M4, spacing on M2 and M3, one cut spacing on V3);
+- lvs: 4 shorts, the same places;
+- slack: hold -14.6 ps at FF (17 endpoints) and -1.2 ps at TT (1), at
+  u_copy_path.s6_template[58]/SI from s6_template[227]; the ECO's threshold
+  swaps left 24 register inputs under 1.5 ps (worst -14.6 ps), which the
+  routed-buffer branch, now off, would have taken;
+- electrical: 73 pins over the 0.32 ns slew limit at SS, worst
+  u_vector_delay.gen_stage[5].vector[188]/D at 0.3838 ns (35 at TT, 25 at
+  FF); no output port among them;
+- record: the pending row for the record check, which a ``--record`` run
+  does not compare, read as stale. The row is removed.
+
+The project's checks: the floorplan check failed on the middle band
+(61.7% routed against 60%; north 59.3%, south 59.9%), every other check
+passed (reset outputs on the three netlists, scan shift with the 30 spare
+flip-flops counted apart). The integration check stopped at the new
+``set_max_transition`` lines of the block's SDC; with that mended
+(scripts/views/top_slacks.tcl), it compares every port within 1.2 ps on
+this run's views and still fails on the two-corner model.
+
+Figures
+-------
+
+=========================  ==================================================
+Item                       Run full8
+=========================  ==================================================
+setup, SS / TT / FF        +1.4 / +126.4 / +198.8 ps (release 1.0: +7.8 at SS)
+hold, SS / TT / FF         +19.1 / -1.2 / -14.6 ps
+port skew                  33.2 ps
+clock-pin slew             40.9 ps
+IR drop                    2.41% (15.2 mV)
+power, workload at SS      179.56 mW, 128.81 mW of it macros (release 1.0:
+                           174.2 mW)
+cells                      57,264 placed, cell area 8,389.1 um2, utilization
+                           60.2%
+wire                       979.6 mm
+hold buffers               6,489: input port 1,990, delay line 1,836, copy
+                           path 1,691, scan hop 548, input stage 176,
+                           other 139, macro input 64; all asked for by FF
+=========================  ==================================================
+
+Worst hold by class (scripts/hold_classes.tcl on the sign-off's
+parasitics, ps):
+
+======================  ======  ======  ======
+Class                   SS      TT      FF
+======================  ======  ======  ======
+delay line              +24.0   +8.4    -3.2
+register to register    +19.1   +9.4    -1.2
+scan hop                +19.1   -1.2    -14.6
+register to macro       +60.6   +29.9   +11.5
+macro to register       +25.4   +69.4   +89.9
+input port              +35.5   +18.9   +10.0
+output port             +100.6  +65.9   +46.3
+======================  ======  ======  ======
+
+The seven output ports that release 1.0 left over 0.32 ns, read on this
+run's final layout with the sign-off's parasitics (output transition with
+the SDC's 10 fF load, ps; release 1.0 at SS from run elec10):
+
+=================  ===========  =======  =======  =======
+Port               Release 1.0  SS       TT       FF
+=================  ===========  =======  =======  =======
+orig_vector[497]   496.4        32.3     23.6     18.7
+scan_out[1]        396.6        48.7     34.1     26.4
+orig_vector[499]   396.3        32.9     24.1     19.2
+orig_vector[509]   400.5        43.0     29.2     22.3
+orig_vector[504]   381.8        33.5     24.7     19.9
+orig_vector[508]   389.2        31.7     23.5     18.8
+orig_vector[506]   362.0        42.7     29.0     21.9
+=================  ===========  =======  =======  =======
+
+scan_out[1] is the slowest output port of the run at every corner.
+
+Why it differs from run full6
+-----------------------------
+
+The two runs differ in three things: the port buffers' nets, the scan
+inputs' margin and the ECO's routed branch. Only the first acts before
+the tree. Making the driver's net anew, in place of the port's, changed
+the order of the nets that the placer, the tree builder and the repair
+walk: the clock tree stage built 625 register leaves (570 on full6), a
+register skew of 80.7 ps at SS, and 4,849 hold buffers (full6: 4,033), and
+global route added 1,640 more (full6: 315), most of them in the copy path
+(1,691 in all, against 230 on full6). The layout was then fuller (utilization 60.2%, wire
+979.6 mm against 873.6 mm on full6), and detailed routing left 19
+violations where full6 had none.
+
+Run v6r put the nets back in full6's order, on the flow of f7f10f5: its
+tree matched full6's (570 leaves, 1,468 delay buffers, 192 leaves lifted)
+and global route ended with 4,326 hold buffers (full6: 4,348) and 975.8 mm
+of estimated wire. The flow now makes the nets in that order and gives the
+output ports' nets their names in the ECO stage
+(flow/hooks/eco_port_names.tcl); on run full6's final layout, renamed so,
+the sign-off's structure, equiv and rtl checks pass (they had failed
+there).
+
+Wall time
+---------
+
+=============================  ===========
+Stage                          Time
+=============================  ===========
+synthesis to placement         6 min
+clock tree                     4 min
+global route                   21 min
+detailed route                 1 h 55 min, 11 passes, 19 violations left
+ECO (extraction, swaps)        3 min
+final                          4 min
+sign-off, views, checks        30 min
+in all                         3 h 1 min
+=============================  ===========
