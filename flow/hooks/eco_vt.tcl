@@ -100,8 +100,10 @@ set hold_target [expr { [info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_T
 puts "eco: [swap_twins min $fast $hold_target L R max 40 1] cells raised to RVT for hold"
 
 # setup
-# a path short of 2 ps of setup at the slow corner gets its RVT cells lowered to LVT while each keeps
-# 10 ps of hold slack at the fast corner
-puts "eco: [swap_twins max $slow 2 R L min 10 0] cells lowered to LVT for setup"
+# a path short of 10 ps of setup at the slow corner gets its RVT cells lowered to LVT while each keeps
+# 10 ps of hold slack at the fast corner. The hold swaps above judge each cell alone, and several raised
+# on one path add up: on run v6r, with a target of 2 ps here, the session state's path into s3_ones kept
+# ten RVT cells and signed off at +2.7 ps at SS, under release 1.0's +7.8 ps
+puts "eco: [swap_twins max $slow 10 R L min 10 0] cells lowered to LVT for setup"
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
