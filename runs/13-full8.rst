@@ -116,8 +116,65 @@ output ports' nets their names in the ECO stage
 the sign-off's structure, equiv and rtl checks pass (they had failed
 there).
 
-Wall time
----------
+Run v6r
+-------
+
+Run v6r is a clone of commit f7f10f5 with flow/hooks/port_buffers.tcl
+taken back to commit e342f45's order, built with ``make signoff
+SIGNOFF_ARGS=--record`` into an empty build folder. Before its ECO stage
+the ECO scripts and scripts/views/top_slacks.tcl of commit ff8a899 were
+copied in, and signoff/pending with them; the ECO, final, view and
+sign-off stages then ran again. Its files are those of ff8a899 but for
+the order of a line in port_buffers.tcl, the Makefile's list of the ECO's
+inputs and the comments; it is not a clean checkout, and not a release.
+
+Its sign-off read **SIGNOFF OPEN**: 28 checks passed, and only the rebuilt
+check was open, since views/ then held release 1.0's Liberty (the LEF
+was equal). Every project script and the integration check passed (largest
+port difference 1.5 ps at SS, 1.3 at TT, 1.2 at FF). Detailed routing ended
+with no violation after 9 passes (about 1 h 25 min).
+
+=========================  ==================================================
+Item                       Run v6r
+=========================  ==================================================
+setup, SS / TT / FF        +15.1 / +138.8 / +210.7 ps
+hold, SS / TT / FF         +11.7 / +10.9 / +3.5 ps
+port skew                  25.5 ps
+clock-pin slew             36.6 ps
+IR drop                    2.37%
+power, workload at SS      176.22 mW, 128.79 mW of it macros
+cells                      54,337 placed, cell area 8,099.0 um2, utilization
+                           59.4%
+wire                       872.0 mm
+bands, routed              north 59.3%, middle 59.6%, south 59.2%
+hold buffers               4,326: input port 2,009, delay line 1,155, input
+                           stage 447, scan hop 443, copy path 232, other
+                           40; all asked for by FF
+=========================  ==================================================
+
+Worst hold by class, ps:
+
+======================  ======  ======  ======
+Class                   SS      TT      FF
+======================  ======  ======  ======
+delay line              +11.7   +10.9   +6.9
+register to register    +23.5   +13.5   +3.5
+scan hop                +19.0   +12.6   +7.2
+register to macro       +71.0   +31.1   +8.2
+macro to register       +94.5   +130.5  +148.4
+input port              +22.7   +12.2   +4.6
+scan input port         +20.7   +14.2   +10.7
+output port             +104.7  +67.4   +45.3
+======================  ======  ======  ======
+
+Four register-to-register endpoints stay under +6 ps at FF, all from
+u_vector_delay.s7_vector into u_output_stage.orig_vector (worst [266],
++3.5 ps). The views in views/ and runs/signoff.csv are now this run's,
+written by ``make views`` and its ``--record``, so that a clean-checkout
+run that rebuilds this layout is held to them.
+
+Wall time (run full8)
+---------------------
 
 =============================  ===========
 Stage                          Time

@@ -290,16 +290,16 @@ decided something are beside this table.
      - 153.792 x 231.120
      - 13-full8
    * - v6r
-     - f7f10f5 with the port nets made in run full6's order
-     - global route: 4,326 hold buffers, hold +5.0 ps (flow); then routed on, with the ECO's renaming copied in (a check of the renaming, not a release)
-     - ``-``
-     - ``-``
-     - ``+5.0`` (flow)
+     - f7f10f5 with the port nets made in run full6's order; ECO scripts of ff8a899 copied in before the ECO stage (not a clean checkout)
+     - GDS; SIGNOFF OPEN (28 passed, rebuilt open on release 1.0's Liberty), every project script and the integration check passed
+     - ``+15.1``
      - 0
-     - ``-``
+     - ``+3.5`` (FF)
+     - 0
+     - 0 (router), 0 (DRC check)
      - 153.792 x 231.120
      - 13-full8
 
-runs/signoff.csv holds the main figures of the last recorded sign-off run (run full5). It
+runs/signoff.csv holds the main figures of the last recorded sign-off run (run v6r; release 1.0's were run full5's). It
 is written by ``signoff run signoff/egress_mirror.toml --record`` and read by
 the sign-off's record check, which holds later runs to within 2% of it.

@@ -105,9 +105,16 @@ been routed and signed off, and both failed: run full6 (commit e342f45,
 runs/11-full6.rst) on its netlist of the output port buffers and one scan
 input path, and run full8 (commit f7f10f5, runs/13-full8.rst) on a
 placement that the first fix of that netlist had changed. The flow of main
-(commit b93b43c and later) keeps run full6's placement and names the port
-nets after routing; run v6r, that flow on commit f7f10f5's tree and not a
-release, is recorded in runs/13-full8.rst. Run full6's final layout, with
+(commit ff8a899 and later) keeps run full6's placement and names the port
+nets, and their buffers, after routing. Run v6r, that flow in a clone of
+f7f10f5 with the ECO scripts of ff8a899 copied in (runs/13-full8.rst; not
+a clean checkout and not a release), read SIGNOFF OPEN with 28 checks
+passed and only the rebuilt check open, every project script and the
+integration check passing: setup +15.1 / +138.8 / +210.7 ps and hold
++11.7 / +10.9 / +3.5 ps at SS / TT / FF. views/ and runs/signoff.csv now
+hold run v6r's views and figures, so that the next clean-checkout `make
+signoff` of main, if it rebuilds that layout, can read SIGNOFF PASS; that
+run has not been made. Run full6's final layout, with
 the spare cells in green, is doc/images/egress_mirror_full6_placed.png.
 Every miss stands in signoff/pending with its figure (sign-off items under
 egress_mirror:, the job's own targets under release-1.1:). Targets:
@@ -121,28 +128,33 @@ egress_mirror:, the job's own targets under release-1.1:). Targets:
   release 1.0's layout (flow/release_1.0.def) and held by the sign-off's
   frozen check (0 changes).
 - Hold inside the block (target 3): not met. The ECO aims at +8 ps at FF
-  by threshold swaps; on run full6 the FF delay line keeps +3.7 ps (4
-  endpoints under +6), the other inside classes at least +8.0 ps at FF,
-  +9.7 ps at TT and +13.9 ps at SS. A clock-cell pass (run ecoc) found no
+  by threshold swaps; on run v6r four register-to-register endpoints
+  (s7_vector into orig_vector) keep +3.5 ps at FF, the delay line +6.9,
+  scan hops +7.2 and register to macro +8.2 ps; at TT every inside class
+  keeps at least +10.9 ps and at SS +11.7 ps (run full6: the delay line
+  +3.7 ps at FF). A clock-cell pass (run ecoc) found no
   cell to move, and the routed hold buffers never converged (design review,
   row 31), so the ECO's routed branch is off. The integration manual keeps
   asking the top to time hold flat.
-- Hold buffers (target 4, 2,258 or fewer): not met; 4,348 on run full6
-  (release 1.0: 4,516), 6,489 on run full8, 2,780 at global route on run
+- Hold buffers (target 4, 2,258 or fewer): not met; 4,326 on run v6r and
+  4,348 on run full6 (release 1.0: 4,516), 6,489 on run full8, 2,780 at global route on run
   v4 with smaller margins. runs/10-release-1.1-studies.rst and
   runs/12-release-1.1-tree-studies.rst give the causes and the attempts:
   the derates on the clock paths that a hop or an input port does not
   share ask more than the data gives, and balancing the tree again (runs
   ctsb, ctsc, cts8b, cts8q) or feeding the delay line's gates from one net
   (ctsd) moved the buffers without reducing them.
-- Bands (target 5): not met; run full6 routed north 59.3%, middle 59.7%,
+- Bands (target 5): not met; run v6r routed north 59.3%, middle 59.6%,
   south 59.2% (58% wanted); run full8's middle band reached 61.7%.
-- Other figures (target 6): run full6 setup at SS +15.7 ps, port skew
-  25.9 ps, clock-pin slew 35.2 ps at TT. Run full8 measured power and IR
-  drop on a 1.1 layout: 179.56 mW on the workload at SS (release 1.0:
-  174.2 mW) and 2.41% drop, with setup at SS +1.4 ps; that layout is not
-  the flow of main.
-- Spare cells (target 7): 480 cells in 30 clusters on runs full6 and full8
+- Other figures (target 6): on run v6r setup at SS +15.1 ps (release
+  1.0: +7.8), port skew 25.5 ps (42.6), clock-pin slew 36.6 ps (49.1), no
+  signal pin over its slew limit, IR drop 2.37% on the worse rail
+  (release 1.0: 2.37% on VSS), no
+  SLVT cell, and 176.22 mW on the workload at SS (174.2 mW on release
+  1.0). The ECO's setup swaps now aim at +10 ps at SS, after a first pass
+  of v6r read +2.7 ps.
+- Spare cells (target 7): 480 cells in 30 clusters on runs full6, full8
+  and v6r
   (doc/spare_cells.rst), their flip-flops off the chains in the scan shift
   check; the metal-only flow there has not been run.
 
@@ -189,7 +201,8 @@ are committed in views/ and held to every rebuild by the sign-off's rebuilt
 check. `make integration-check` reads the LEF and the models at a bare top
 and compares every port's setup and hold slack with the block, within 5 ps.
 doc/integration.rst is the reference for the chip team. `make libs` builds
-the reduced library set that every view uses.
+the reduced library set that every view uses. On main they are now run v6r's, which is not a release; release 1.0's
+views are those of commit 456fca2.
 
 ## Running it
 
