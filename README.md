@@ -115,7 +115,9 @@ integration check passing: setup +15.1 / +138.8 / +210.7 ps and hold
 hold run v6r's views and figures, so that the next clean-checkout `make
 signoff` of main, if it rebuilds that layout, can read SIGNOFF PASS; that
 run has not been made. Run full6's final layout, with
-the spare cells in green, is doc/images/egress_mirror_full6_placed.png.
+the spare cells in green, is doc/images/egress_mirror_full6_placed.png;
+run v6r's final layout is doc/images/egress_mirror_v6r_placed.png (written
+by scripts/layout_picture.tcl, spares in green).
 Every miss stands in signoff/pending with its figure (sign-off items under
 egress_mirror:, the job's own targets under release-1.1:). Targets:
 - Port edges (target 1): met on runs full6 and full8. Both SDCs limit
