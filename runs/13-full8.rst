@@ -169,7 +169,9 @@ output port             +104.7  +67.4   +45.3
 
 Four register-to-register endpoints stay under +6 ps at FF, all from
 u_vector_delay.s7_vector into u_output_stage.orig_vector (worst [266],
-+3.5 ps). The views in views/ and runs/signoff.csv are now this run's,
++3.5 ps). Its final layout, spare cells in green, is
+doc/images/egress_mirror_v6r_placed.png. The views in views/ and
+runs/signoff.csv are now this run's,
 written by ``make views`` and its ``--record``, so that a clean-checkout
 run that rebuilds this layout is held to them.
 
