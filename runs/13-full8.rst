@@ -167,6 +167,32 @@ scan input port         +20.7   +14.2   +10.7
 output port             +104.7  +67.4   +45.3
 ======================  ======  ======  ======
 
+The seven output ports of release 1.0's list on this run's final layout
+(sign-off parasitics, 10 fF load, ps; the slowest output port is
+orig_vector[391] at 49.5 ps at SS):
+
+=================  ===========  =======  =======  =======
+Port               Release 1.0  SS       TT       FF
+=================  ===========  =======  =======  =======
+orig_vector[497]   496.4        31.8     23.2     18.4
+scan_out[1]        396.6        46.8     32.7     25.5
+orig_vector[499]   396.3        44.9     30.4     22.7
+orig_vector[509]   400.5        43.0     29.4     22.4
+orig_vector[504]   381.8        42.4     28.5     21.5
+orig_vector[508]   389.2        32.3     23.8     19.0
+orig_vector[506]   362.0        32.7     23.8     19.0
+=================  ===========  =======  =======  =======
+
+The sign-off's verdict line and the integration check's summary, as run
+v6r's log gave them::
+
+    SIGNOFF OPEN egress_mirror (not signed off): 28 passed; open: rebuilt;
+      not applicable: lock, antenna, levels, faults, record
+    corner SS: largest difference 1.5 ps, 0 misses over 5.0 ps
+    corner TT: largest difference 1.3 ps, 0 misses over 5.0 ps
+    corner FF: largest difference 1.2 ps, 0 misses over 5.0 ps
+    compare_slacks: every port within the tolerance
+
 Four register-to-register endpoints stay under +6 ps at FF, all from
 u_vector_delay.s7_vector into u_output_stage.orig_vector (worst [266],
 +3.5 ps). Its final layout, spare cells in green, is

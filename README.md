@@ -114,19 +114,20 @@ integration check passing: setup +15.1 / +138.8 / +210.7 ps and hold
 +11.7 / +10.9 / +3.5 ps at SS / TT / FF. views/ and runs/signoff.csv now
 hold run v6r's views and figures, so that the next clean-checkout `make
 signoff` of main, if it rebuilds that layout, can read SIGNOFF PASS; that
-run has not been made. Run full6's final layout, with
-the spare cells in green, is doc/images/egress_mirror_full6_placed.png;
-run v6r's final layout is doc/images/egress_mirror_v6r_placed.png (written
-by scripts/layout_picture.tcl, spares in green).
-Every miss stands in signoff/pending with its figure (sign-off items under
-egress_mirror:, the job's own targets under release-1.1:). Targets:
-- Port edges (target 1): met on runs full6 and full8. Both SDCs limit
-  every output port to 320 ps, and each output's buffer stands at its pin.
-  Release 1.0 fails that limit at 9 ports (run elec10, orig_vector[497]
-  496.4 ps at SS); on run full8 the seven ports of release 1.0's list
-  switch in 31.7 to 48.7 ps at SS with the sign-off's parasitics, and no
-  output port is among its slew misses.
-- Pins and outline (target 2): met on runs full6 and full8. Placed from
+run has not been made. Run v6r's final layout, with the spare cells in
+green, is doc/images/egress_mirror_v6r_placed.png (scripts/layout_picture.tcl);
+run full6's is doc/images/egress_mirror_full6_placed.png. Figures below
+are run v6r's unless a line names another run. signoff/pending lists
+every missed target with its figure under release-1.1:; run v6r left no
+sign-off item failing but the views, which views/ now holds. Targets:
+- Port edges (target 1): met on runs full6, full8 and v6r. Both SDCs
+  limit every output port to 320 ps, and each output's buffer stands at
+  its pin. Release 1.0 fails that limit at 9 ports (run elec10,
+  orig_vector[497] 496.4 ps at SS); on run v6r the seven ports of release
+  1.0's list switch in 31.8 to 46.8 ps at SS with the sign-off's
+  parasitics (table in runs/13-full8.rst), the slowest output port in
+  49.5 ps, and the electrical check passes at every corner.
+- Pins and outline (target 2): met on runs full6, full8 and v6r. Placed from
   release 1.0's layout (flow/release_1.0.def) and held by the sign-off's
   frozen check (0 changes).
 - Hold inside the block (target 3): not met. The ECO aims at +8 ps at FF
@@ -134,13 +135,13 @@ egress_mirror:, the job's own targets under release-1.1:). Targets:
   (s7_vector into orig_vector) keep +3.5 ps at FF, the delay line +6.9,
   scan hops +7.2 and register to macro +8.2 ps; at TT every inside class
   keeps at least +10.9 ps and at SS +11.7 ps (run full6: the delay line
-  +3.7 ps at FF). A clock-cell pass (run ecoc) found no
-  cell to move, and the routed hold buffers never converged (design review,
-  row 31), so the ECO's routed branch is off. The integration manual keeps
+  +3.7 ps at FF). A clock-cell pass (run ecoc) found no cell to move,
+  and the routed hold buffers never converged (design review, row 31), so
+  the ECO's routed branch is off. The integration manual keeps
   asking the top to time hold flat.
-- Hold buffers (target 4, 2,258 or fewer): not met; 4,326 on run v6r and
-  4,348 on run full6 (release 1.0: 4,516), 6,489 on run full8, 2,780 at global route on run
-  v4 with smaller margins. runs/10-release-1.1-studies.rst and
+- Hold buffers (target 4, 2,258 or fewer): not met; 4,326 on run v6r,
+  4,348 on run full6 and 6,489 on run full8 (release 1.0: 4,516); 2,780 at
+  global route on run v4 with smaller margins. runs/10-release-1.1-studies.rst and
   runs/12-release-1.1-tree-studies.rst give the causes and the attempts:
   the derates on the clock paths that a hop or an input port does not
   share ask more than the data gives, and balancing the tree again (runs
@@ -151,13 +152,11 @@ egress_mirror:, the job's own targets under release-1.1:). Targets:
 - Other figures (target 6): on run v6r setup at SS +15.1 ps (release
   1.0: +7.8), port skew 25.5 ps (42.6), clock-pin slew 36.6 ps (49.1), no
   signal pin over its slew limit, IR drop 2.37% on the worse rail
-  (release 1.0: 2.37% on VSS), no
-  SLVT cell, and 176.22 mW on the workload at SS (174.2 mW on release
+  (release 1.0: 2.37% on VSS), no SLVT cell, and 176.22 mW on the workload at SS (174.2 mW on release
   1.0). The ECO's setup swaps now aim at +10 ps at SS, after a first pass
   of v6r read +2.7 ps.
 - Spare cells (target 7): 480 cells in 30 clusters on runs full6, full8
-  and v6r
-  (doc/spare_cells.rst), their flip-flops off the chains in the scan shift
+  and v6r (doc/spare_cells.rst), their flip-flops off the chains in the scan shift
   check; the metal-only flow there has not been run.
 
 Open and known weaknesses of release 1.0:
@@ -203,8 +202,9 @@ are committed in views/ and held to every rebuild by the sign-off's rebuilt
 check. `make integration-check` reads the LEF and the models at a bare top
 and compares every port's setup and hold slack with the block, within 5 ps.
 doc/integration.rst is the reference for the chip team. `make libs` builds
-the reduced library set that every view uses. On main they are now run v6r's, which is not a release; release 1.0's
-views are those of commit 456fca2.
+the reduced library set that every view uses. On main the committed views
+are run v6r's, which is not a release; release 1.0's views are those of
+commit 456fca2.
 
 ## Running it
 
