@@ -195,8 +195,9 @@ v6r's log gave them::
 
 Four register-to-register endpoints stay under +6 ps at FF, all from
 u_vector_delay.s7_vector into u_output_stage.orig_vector (worst [266],
-+3.5 ps). Its final layout, spare cells in green, is
-doc/images/egress_mirror_v6r_placed.png. The views in views/ and
++3.5 ps). Its final database is byte for byte run full9's (release 1.1),
+whose picture, spare cells in green, is
+doc/images/egress_mirror_full9_placed.png. The views in views/ and
 runs/signoff.csv are now this run's,
 written by ``make views`` and its ``--record``, so that a clean-checkout
 run that rebuilds this layout is held to them.

@@ -299,7 +299,17 @@ decided something are beside this table.
      - 0 (router), 0 (DRC check)
      - 153.792 x 231.120
      - 13-full8
+   * - full9
+     - 2978d53, ``make signoff`` from a clean checkout (release 1.1)
+     - GDS; SIGNOFF PASS (29 passed; ``--release`` 31 passed), every project script and the integration check passed; databases equal to v6r's
+     - ``+15.1``
+     - 0
+     - ``+3.5`` (FF)
+     - 0
+     - 0 (router), 0 (DRC check)
+     - 153.792 x 231.120
+     - 14-full9
 
-runs/signoff.csv holds the main figures of the last recorded sign-off run (run v6r; release 1.0's were run full5's). It
+runs/signoff.csv holds the main figures of the last recorded sign-off run (run full9, release 1.1, equal to run v6r's; release 1.0's were run full5's). It
 is written by ``signoff run signoff/egress_mirror.toml --record`` and read by
 the sign-off's record check, which holds later runs to within 2% of it.
