@@ -316,3 +316,38 @@ that covers it.
        (4,197 against 4,033). Not adopted; the hold buffers follow from
        the derated clock paths that a hop does not share.
      - runs ctsb, ctsc, ctsd, cts8b, cts8q
+   * - 33
+     - Four register-to-register hold paths keep +3.5 ps at FF, under the
+       +6 ps wanted inside the block: u_vector_delay.s7_vector into
+       u_output_stage.orig_vector (worst [266]). The path is the launching
+       SDFHx1 and one NOR2x1, both RVT already, so the ECO's threshold
+       swaps have nothing to raise; in the hold check at FF the capturing
+       port register's clock (late) arrives 46 ps after the launching
+       register's (early), through three clock delay buffers that the
+       tree put ahead of its leaf buffer.
+     - minor
+     - Open, listed in the release notes. Swapping the four capturing
+       registers to RVT was timed on run v6r's final layout with the
+       sign-off's FF parasitics: +1.2 ps at most ([266] from +3.5 to
+       +4.6 ps), not enough, and not adopted. A fix needs the launching
+       stage's leaf clocked later or a delay cell on the four paths, both a
+       change before routing.
+     - runs v6r, full9 (``make hold-report``)
+   * - 34
+     - With every output buffered at its pin, the long wire from an output
+       register lies ahead of the port buffer: the worst signal slew is at
+       port_buffer_1359/A (orig_vector[391]), 0.3028 ns at SS against the
+       0.32 ns limit (release 1.0: 0.2927 ns, elsewhere).
+     - minor
+     - Within the limit; left as it is. The port buffers' input nets are
+       the first place to look if a later change raises slew.
+     - runs v6r, full9 (electrical check)
+   * - 35
+     - The metal-only flow for the spare cells re-routes changed nets on
+       the routed block, the step that never converged for the ECO's
+       routed hold buffers (row 31).
+     - minor
+     - Open: *egress_mirror spare cells* names the risk and asks for a
+       trial on a copy of the release's database before the flow is
+       trusted; no fix has been made with the spares.
+     - runs ecob, full4, full6 (row 31); no metal-only run

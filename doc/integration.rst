@@ -10,27 +10,33 @@ The function, the port protocol and the reset behaviour are specified in
 *egress_mirror interface*, and the floorplan inside the block in
 *egress_mirror floorplan*.
 
-The figures below are from run full4 (frozen RTL of commit 3b394da, flow of
-commit a590cf7), measured on its final database with the sign-off's extracted
-parasitics, and the run is named with each table. The block is signed off:
-the sign-off of run full4's final layout reads SIGNOFF PASS with ``--record``
-and with ``--release`` (commit 6d524a2, release 1.0), and every port meets
-setup and hold at each corner (see Boundary timing).
+This manual describes release 1.1. Its figures are from run full9 (frozen
+RTL of commit 3b394da, a clean checkout of commit 2978d53 built by one
+``make signoff``), measured on its final database with the extracted
+parasitics, and the run is named with each table. Release 1.1 keeps release
+1.0's pins and outline, so a top placed and routed against release 1.0's LEF
+takes release 1.1 unchanged; what changed is listed in *egress_mirror release
+notes*. Every port meets setup and hold at each corner (see Boundary timing).
+Release 1.0's manual, with the figures of its run full4, is this file at
+commit 456fca2.
 
 Outline
 -------
 
 ============  ==========================================================
-Item          Value (run full4)
+Item          Value (run full9)
 ============  ==========================================================
 die           158.112 x 235.440 um (37,226 um2)
 core          153.792 x 231.120 um, 2.16 um inside the die on every side
 long edges    west and east
 32 copies     1.191 mm2
-placed cells  52,783 (10,165 scan flip-flops), 19 macros
+placed cells  54,337 (10,165 scan flip-flops in the chains), 19 macros;
+              of them 510 spare and tie cells (*egress_mirror spare cells*)
 ============  ==========================================================
 
-The outline has been fixed since RTL freeze.
+The outline has been fixed since RTL freeze, and release 1.1 keeps release
+1.0's die, core and every pin, which the sign-off's frozen check holds to
+release 1.0's layout.
 
 Ports
 -----
@@ -85,7 +91,7 @@ and the functional ports keep the budgets above.
 
 The pins are placed at the die edge. M4 pins are 0.084 x 0.024 um, M6 pins
 0.070 x 0.032 um and M5 pins 0.024 x 0.084 um. The table gives the stretch of
-each group (run full4).
+each group (release 1.0's layout, which release 1.1 keeps).
 
 ===================================  =====  ======================  ====  ==============
 Pins                                 Edge   Stretch (um)            Pins  Spacing (um)
@@ -108,49 +114,65 @@ Boundary timing
 
 The slack of each port group against its budget, with extracted parasitics
 and the sign-off's derates, in the functional mode, setup at SS and hold at
-FF (run full4):
+FF (run full9):
 
 ==============  ==============  =============
 Ports           Setup, SS (ps)  Hold, FF (ps)
 ==============  ==============  =============
-in_*            +44.5           +5.8
-desc_ready      +42.4           +24.7
-orig_*          +67.4           +64.1
-copy_*          +210.4          +39.6
-desc_* outputs  +148.5          +50.0
-scan_in         +176.3          +12.7
-scan_out        +174.4          +58.4
+in_*            +15.1           +4.6
+desc_ready      +43.4           +15.8
+orig_*          +18.6           +65.1
+copy_*          +151.0          +45.3
+desc_* outputs  +177.9          +49.5
+scan_in         +158.1          +10.7
+scan_out        +158.6          +63.4
 ==============  ==============  =============
 
-The smallest hold slack of any port is at in_vector[477], whose path is the
-pin's input buffer alone (an RVT BUFx2), with +15.5 ps at SS, +11.8 ps at TT
-and +5.8 ps at FF.
+The smallest hold slack of any port is at in_vector[464], whose path is the
+pin's input buffer alone (an RVT BUFx2), with +12.2 ps at TT and +4.6 ps at
+FF; at SS the smallest input hold slack is +22.7 ps (in_vector[409]). The
+input ports' minimum delays are 0, as the specification gives them.
 
-Inside the block, hold is met by only +2.0 ps at FF (a vector delay-line
-register, run full4). The sign-off tool's own help text (``signoff help
-closing``, the ASAP7 section) reports a top where flat timing of the
-partitions read hold 4 to 6 ps worse than the partition alone. This block
-has not been timed flat in a top, so a top that holds it should time hold
-flat, with the block's netlist and SPEF, at FF before accepting the models'
-figures.
+Inside the block, hold is met by +3.5 ps at FF on run full9, at four
+register-to-register endpoints from the vector delay line's last stage
+(s7_vector) into the orig_vector port registers; the delay line keeps
++6.9 ps, scan hops +7.2 ps and register-to-macro paths +8.2 ps at FF, and
+every inside class keeps at least +10.9 ps at TT and +11.7 ps at SS. The
+sign-off tool's own help text (``signoff help closing``, the ASAP7 section)
+reports a top where flat timing of the partitions read hold 4 to 6 ps
+worse than the partition alone. Release 1.1 aimed at +6 ps inside the block
+at every corner and misses it at those four endpoints, and this block has
+not been timed flat in a top, so a top that holds it should still time hold
+flat, with the block's netlist and SPEF, at FF before accepting the
+models' figures.
 
-Output ports have no transition limit in Liberty, so the sign-off does not
-judge their slew. At SS with the 10 fF load, 7 of the 1,555 output ports
-exceed 0.32 ns, and the worst is orig_vector[497] at 473.9 ps (run full4).
-Each of the seven is driven by a buffer placed far from its pin, so the top
-must accept these edges at its receivers.
+Every output port has a transition limit of 320 ps in both modes' SDC,
+which the sign-off's electrical check judges at every corner. Each output
+is driven by a buffer placed at its pin (flow/hooks/port_buffers.tcl). At SS
+with the 10 fF load the slowest output port switches in 49.5 ps
+(orig_vector[391], its buffer 2.9 um from the pin), and none of the 1,555
+outputs is near the limit. The seven ports that exceeded 0.32 ns in release
+1.0, with the sign-off's parasitics:
 
-================  ===================  =========================
-Port              Transition, SS (ps)  Driver to pin (um, x + y)
-================  ===================  =========================
-orig_vector[497]  473.9                225
-scan_out[1]       392.8                267
-orig_vector[499]  376.0                233
-orig_vector[509]  367.7                209
-orig_vector[504]  360.6                210
-orig_vector[508]  358.5                216
-orig_vector[506]  329.9                189
-================  ===================  =========================
+================  ========================  =======================
+Port              Release 1.0, SS (ps)      Run full9, SS / TT / FF
+                                            (ps)
+================  ========================  =======================
+orig_vector[497]  496.4                     31.8 / 23.2 / 18.4
+scan_out[1]       396.6                     46.8 / 32.7 / 25.5
+orig_vector[499]  396.3                     44.9 / 30.4 / 22.7
+orig_vector[509]  400.5                     43.0 / 29.4 / 22.4
+orig_vector[504]  381.8                     42.4 / 28.5 / 21.5
+orig_vector[508]  389.2                     32.3 / 23.8 / 19.0
+orig_vector[506]  362.0                     32.7 / 23.8 / 19.0
+================  ========================  =======================
+
+Release 1.0's figures are those of its layout measured with the sign-off's
+parasitics and electrical check (run elec10 in the runs folder); release
+1.0's own manual gave 473.9 ps for orig_vector[497], from an OpenSTA session
+of its own rather than the sign-off's check. Run full9's figures are from
+the sign-off's parasitics in a session a corner (runs folder, the record of
+run full9).
 
 Clocks
 ------
@@ -172,27 +194,32 @@ count.
 ========  ======  =========  =============  ===========  =========
 Clock     Corner  Registers  Earliest (ps)  Latest (ps)  Mean (ps)
 ========  ======  =========  =============  ===========  =========
-core_clk  SS      9,861      375.1          510.2        425.9
-core_clk  TT      9,861      268.3          367.8        306.4
-core_clk  FF      9,861      210.0          289.5        240.8
-tm_clk    SS      304        166.1          207.4        184.0
-tm_clk    TT      304        118.6          150.6        131.8
-tm_clk    FF      304        92.3           118.9        103.0
+core_clk  SS      9,861      370.2          510.8        445.1
+core_clk  TT      9,861      264.7          371.1        319.4
+core_clk  FF      9,861      206.3          293.4        250.1
+tm_clk    SS      304        165.8          207.3        184.9
+tm_clk    TT      304        118.4          150.6        132.5
+tm_clk    FF      304        92.2           119.1        103.5
 ========  ======  =========  =============  ===========  =========
 
-The figures are from run full4. A top-level register that exchanges data with
-the block must be clocked at the mean arrival of its corner for the budgets
-to hold. The registers behind the ports lie closer to the mean than the whole
-tree: within 42.6 ps for core_clk and 9.1 ps for tm_clk at SS. Without the
-derates, the core_clk registers are reached at SS from 394.9 to 485.9 ps
-(mean 417.1 ps) and the tm_clk registers from 174.8 to 197.6 ps (mean
-178.3 ps). The macros are clocked ahead of the registers to meet their 50 ps
-hold time, on average by 45 ps on core_clk and 37 ps on tm_clk at SS, and
-their clock pins are not counted above.
+The figures are from run full9; release 1.0's mean arrivals at SS were
+425.9 ps (core_clk) and 184.0 ps (tm_clk), so a top balanced to release 1.0
+moves its core_clk registers that exchange data with the block 19.2 ps
+later at SS (13.0 ps at TT, 9.3 ps at FF) for release 1.1. The spare cells'
+flip-flops have their clock pins tied and are not counted. A top-level
+register that exchanges data with the block must be clocked at the mean
+arrival of its corner for the budgets to hold. The registers behind the
+ports lie closer to the mean than the whole tree: within 25.5 ps for
+core_clk and 8.4 ps for tm_clk at SS (the sign-off's port-skew items).
+Without the derates, the core_clk registers are reached at SS from 389.7
+to 466.9 ps (mean 435.9 ps) and the tm_clk registers from 174.6 to
+188.8 ps (mean 179.1 ps). The macros are clocked ahead of the registers to
+meet their 50 ps hold time, on average by 48.7 ps on core_clk and 39.0 ps
+on tm_clk at SS, and their clock pins are not counted above.
 
-Each clock pin feeds two BUFx12 buffers. core_clk presents 18.7 fF, most of
+Each clock pin feeds two BUFx12 buffers. core_clk presents 18.6 fF, most of
 it the wire to the root buffer near the block centre, and tm_clk presents
-5.3 fF (run full4).
+5.1 fF (run full9).
 
 Resets
 ------
@@ -207,11 +234,11 @@ resets.
 ==========  =======================================  ==========================  ========================
 Reset       Synchronizer                             Minimum assertion           Pin to first stage, SS
 ==========  =======================================  ==========================  ========================
-core_rst_n  u_core_reset_sync, 2 stages on core_clk  3 rising edges of core_clk  +430.5 ps against 960 ps
-tm_rst_n    u_tm_reset_sync, 2 stages on tm_clk      3 rising edges of tm_clk    +658.2 ps against 909 ps
+core_rst_n  u_core_reset_sync, 2 stages on core_clk  3 rising edges of core_clk  +395.2 ps against 960 ps
+tm_rst_n    u_tm_reset_sync, 2 stages on tm_clk      3 rising edges of tm_clk    +661.3 ps against 909 ps
 ==========  =======================================  ==========================  ========================
 
-The slacks are from run full4. At power-up both resets must be low together
+The slacks are from run full9. At power-up both resets must be low together
 for at least 8 rising edges of each clock, so that the flush handshake's
 synchronizers hold known values before either reset ends. A rising edge is a
 reset edge of its domain when that domain's reset pin was low at the edge two
@@ -242,7 +269,8 @@ never mix clocks. Each chain shifts on the clock of its flip-flops, with
 scan_en and scan_mode high and both clocks at 10 ns (the shift mode). SDFH has
 only an inverted output, so a chain inverts at each stage, and a chain of odd
 length delivers its input inverted. The chains were traced on the final
-database from scan_in to scan_out (run full4).
+database from scan_in to scan_out (run full9). The spare flip-flops are on
+no chain.
 
 =====  ===========  ==========  ==============  ===============  ========
 Chain  Shift clock  Flip-flops  scan_in x (um)  scan_out x (um)  Output
@@ -287,7 +315,8 @@ the positions below are in die coordinates. VSS comes first and VDD lies
 2.6 um beyond it, 1.0 um apart. The M9 straps run
 the full core height, with VSS centred at x = 7.56 + 21.6k um and VDD at
 x = 10.16 + 21.6k um (k = 0 to 6). The M8 straps run the full core width, with
-VSS centred at y = 4.86 + 5.4k um and VDD at y = 7.46 + 5.4k um (run full4).
+VSS centred at y = 4.86 + 5.4k um and VDD at y = 7.46 + 5.4k um (run full9,
+as in release 1.0).
 
 The top connects to each of the seven M9 straps of each net along its whole
 length. A chip grid with M9 straps at the same pitch meets them when each copy
@@ -300,14 +329,14 @@ each M9 pin shape at the ideal supply, so the block's drop below is its own
 share, and the rest is left for the chip grid up to the block's M9 straps.
 
 ====  =======================  ======================================  ======================
-Rail  Block's drop, run full4  Worst place                             Left for the chip grid
+Rail  Block's drop, run full9  Worst place                             Left for the chip grid
 ====  =======================  ======================================  ======================
 VDD   1.64% (10.4 mV)          state RAM bank 5 at (83.3, 53.2) um     1.36% (8.5 mV)
-VSS   2.37% (15.0 mV)          macro clock buffer at (127.5, 34.0) um  0.63% (3.9 mV)
+VSS   2.37% (14.9 mV)          macro clock buffer at (127.5, 34.0) um  0.63% (4.0 mV)
 ====  =======================  ======================================  ======================
 
-The drop was computed at the power of the workload below (174.2 mW at SS,
-277 mA on each rail per copy, 8.8 A for 32 copies) and is an estimate,
+The drop was computed at the power of the workload below (176.2 mW at SS,
+280 mA on each rail per copy, 9.0 A for 32 copies) and is an estimate,
 because the macros' part of that power rests on typical-only views.
 
 Routing layers and keep-outs
@@ -321,17 +350,17 @@ and on M5 on the south edge.
 Layer   Use                         Signal wire (mm)  Global routing use
 ======  ==========================  ================  ==================
 M1      cell pins, rails            0                 0%
-M2      signals, rails              100.2             35.9%
-M3      signals                     258.6             52.9%
-M4      signals, pins               164.3             37.2%
-M5      signals, straps, scan pins  178.1             38.8%
-M6      signals, straps, pins       85.6              22.4%
-M7      signals, straps             44.4              11.4%
+M2      signals, rails              104.1             37.2%
+M3      signals                     266.7             54.6%
+M4      signals, pins               168.7             38.1%
+M5      signals, straps, scan pins  185.4             40.2%
+M6      signals, straps, pins       96.5              25.2%
+M7      signals, straps             50.6              12.5%
 M8, M9  supply pins                 0
 ======  ==========================  ================  ==================
 
-The figures are from run full4 (831.2 mm of signal wire, 751,563 vias, no
-global routing overflow on any layer). The block routes signals on M2 to M7
+The figures are from run full9 (872.0 mm of signal wire, 802,914 vias, no
+global routing overflow on any layer; release 1.0: 831.2 mm). The block routes signals on M2 to M7
 over its whole area and has its straps on M5 to M9, so the top routes no wire
 across it and reaches the supplies only through the M9 straps. The pins lie at
 the die edge, so the top needs routing room beside the west and east edges,
@@ -348,42 +377,44 @@ core_clk at 960 ps and tm_clk at 909 ps, from activity of a simulation without
 cell delays, so glitches are not counted.
 
 ===================  =====================
-Part                 Power, run full4 (mW)
+Part                 Power, run full9 (mW)
 ===================  =====================
 sequential cells     17.7
-combinational cells  18.5
-clock tree           9.3
-macros               128.7
-total                174.2
+combinational cells  19.3
+clock tree           10.4
+macros               128.8
+total                176.2
 ===================  =====================
 
-Leakage is 2.8 mW, 2.4 mW of it in the macro views. The macro figure is the sum
-of two parts. The macro Liberty views give 85.7 mW on the workload (57.9 mW in
-the ten register files, 12.7 mW in the four template RAMs, 11.8 mW in the four
-session RAMs and 3.4 mW in the profile RAM). To that the specification's figure
+Release 1.0 drew 174.2 mW on the same workload. Of the 2.0 mW more,
+combinational cells, among them the 1,555 output port buffers, take 0.8 mW
+with 40.8 mm more wire, and the clock tree 1.1 mW. Leakage is 2.8 mW, 2.4 mW of it in the macro views. The
+macro figure is the sum of two parts. The macro Liberty views give 85.8 mW on
+the workload (57.9 mW in the ten register files, 12.7 mW in the four template
+RAMs, 11.8 mW in the four session RAMs and 3.4 mW in the profile RAM). To that the specification's figure
 is added for each instance, 3 mW for each 256x128 and 64x256 macro and 2 mW for
 each other, 43.0 mW for the 19 macros. The macro views are typical only, so the
-macro figure and the total are estimates. The 32 copies draw 5.57 W on this
+macro figure and the total are estimates. The 32 copies draw 5.64 W on this
 workload at SS.
 
 Views and corners
 -----------------
 
 The hand-off views are written to ``build/views/`` by ``make views``. The sizes
-are those of run full4.
+are those of run full9.
 
 ==================================  ======================================  =============
 File                                Contents                                Size
 ==================================  ======================================  =============
-egress_mirror.gds                   layout                                  100.0 MB
+egress_mirror.gds                   layout                                  106.1 MB
 egress_mirror.lef                   abstract                                361 kB
-egress_mirror.v                     final netlist                           7.3 MB
-egress_mirror_pg.v                  final netlist with VDD and VSS pins on  14.4 MB
+egress_mirror.v                     final netlist                           7.5 MB
+egress_mirror_pg.v                  final netlist with VDD and VSS pins on  14.5 MB
                                     every instance, for LVS
-egress_mirror_{SS,TT,FF}.spef       parasitics                              133.4 MB each
-egress_mirror_func.sdc              constraints, functional mode            6.7 kB
-egress_mirror_shift.sdc             constraints, shift mode                 5.0 kB
-egress_mirror_func_model.sdc        func.sdc with the clock pins undriven,  6.7 kB
+egress_mirror_{SS,TT,FF}.spef       parasitics                              143.4 MB each
+egress_mirror_func.sdc              constraints, functional mode            7.2 kB
+egress_mirror_shift.sdc             constraints, shift mode                 5.2 kB
+egress_mirror_func_model.sdc        func.sdc with the clock pins undriven,  7.3 kB
                                     from which the models are written
 egress_mirror_{SS,TT,FF}.lib        late timing model, for setup            2.1 MB each
                                     (``read_liberty -max``)
@@ -398,8 +429,9 @@ and VSS pins are the M8 and M9 straps, and its signal pins lie on the edges
 and layers where they were placed. The three SPEF files hold the same
 extraction, which equals the sign-off's. The LEF and the six Liberty files are
 also committed in ``views/`` and must equal a rebuild, which the sign-off's
-rebuilt check compares. The committed files are those of run full4, and the
-sign-off run with ``--record`` on that layout passed the check (7 items).
+rebuilt check compares. The committed files are those of run full9 (release
+1.1), whose ``make signoff`` rebuilt them byte for byte and whose sign-off
+passed the check (7 items), with ``--record`` and with ``--release``.
 
 The timing models cover the functional mode only, and there is no shift-mode
 model. Each corner's two models are written in an OpenROAD session that loads
@@ -447,8 +479,8 @@ The views are rebuilt from a clean checkout with the installed tools::
    make integration-check
 
 ``make libs`` writes the reduced library set to ``build/lib``. ``make
-signoff`` builds every stage to GDS under ``build/flow`` (about 3 hours on runs
-full2 and full3, with detailed routing on 8 threads and up to 26 GB), then runs ``make
+signoff`` builds every stage to GDS under ``build/flow`` (2 h 19 min on run
+full9, with detailed routing on 8 threads and up to 26 GB), then runs ``make
 views``, the sign-off into ``build/signoff/egress_mirror``, the project's own
 checks and ``make integration-check``. The last two commands bring the views
 up to date and repeat their check on their own, and they need the final stage
@@ -472,18 +504,20 @@ reset input that a model times. A view that is missing is built first.
 ======  =======================  ======
 Corner  Largest difference (ps)  Misses
 ======  =======================  ======
-SS      1.4                      0
-TT      1.2                      0
-FF      0.4                      0
+SS      1.5                      0
+TT      1.3                      0
+FF      1.2                      0
 ======  =======================  ======
 
-The results are from run full4, and run full3 gave 1.4, 1.3 and 0.5 ps. The
+The results are from run full9; release 1.0 (run full4) gave 1.4, 1.2 and
+0.4 ps. The
 check's own slacks are not the sign-off's, because its sessions leave the
 clock pins undriven and read the reduced library set, so only the difference
 between block and top is judged.
 
 ``make integration-check-bad-view`` shows the check failing. It writes an FF
 model in a session that also holds SS, takes it as both the late and the early
-view, and passes only if the comparison fails. On run full4 that model gave
-4,405 misses, with setup off by -325.9 ps and hold by +302.5 ps at
-orig_vector[505] (run full2: 4,405 misses, -318.3 and +289.1 ps).
+view, and passes only if the comparison fails. On run full9 that model gave
+4,405 misses, the largest difference 389.3 ps at FF (run full4: 4,405
+misses, with setup off by -325.9 ps and hold by +302.5 ps at
+orig_vector[505]).

@@ -187,8 +187,10 @@ Known risks
 -----------
 
 The requirements name three risks. Each is given below with what the layout of
-run full4 measured (frozen RTL of commit 3b394da, flow of commit a590cf7), with
-timing taken on the final database with the sign-off's extracted parasitics.
+run full9 measured (frozen RTL of commit 3b394da, a clean checkout of commit
+2978d53 built by one ``make signoff``; release 1.1), with timing taken on the
+final database with the extracted parasitics, one corner a session. Release
+1.0's figures (run full4) are given beside them where they changed.
 
 Snapshot crossbar and the middle band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,12 +198,15 @@ Snapshot crossbar and the middle band
 The crossbar fans every vector byte out to each snapshot byte, in a band
 between two rows of macros. As built with SNAPSHOT_BYTES = 40 it is 320
 bit-wide 64:1 muxes, and each of the 512 vector bits reaches 40 mux inputs. In
-run full4 global routing ended with no overflow on any layer (34.3% of the M2
-to M7 tracks, M3 the fullest at 52.9%), and detailed routing reached zero
-violations in seven passes. The routed bands stand at 59.3% (north), 58.4%
-(middle) and 58.3% (south) against the 60% limit. The crossbar's registers (S5
-snapshot) hold +14.4 ps of setup at SS and +6.3 ps of hold at FF. The middle
-band has 1.6 points left, and the north band, the fullest, 0.7 points.
+run full9 global routing ended with no overflow on any layer (35.8% of the M2
+to M7 tracks, M3 the fullest at 54.6%; release 1.0: 34.3% and 52.9%), and
+detailed routing reached zero violations. The routed bands stand at 59.3%
+(north), 59.6% (middle) and 59.2% (south) against the 60% limit (release
+1.0: 59.3%, 58.4% and 58.3%). The crossbar's registers (S5 snapshot) hold
++50.0 ps of setup at SS and +8.2 ps of hold at FF (release 1.0: +14.4 and
++6.3 ps). The middle band, now the fullest, has 0.4 points left; release
+1.1 aimed at 2 points under the limit in every band and missed it (see
+*egress_mirror release notes*).
 
 Template read against the snapshot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,39 +215,46 @@ The template word is addressed at S4, read from the four template RAMs
 together, registered at the end of S5, rewritten in S6 and merged with the
 snapshot into the copy header at S7. The copy header leaves in the same cycle
 as its original, 9 cycles after the vector enters, which is 3 cycles inside the
-budget of 12 (every bench run of the full4 sign-off). The table gives the worst
-slack of each step in run full4.
+budget of 12 (every bench run of the sign-off). The table gives the worst
+slack of each step in run full9, with release 1.0's (run full4) in brackets.
 
-===========================================  ==============  =============
-Path                                         Setup, SS (ps)  Hold, FF (ps)
-===========================================  ==============  =============
-S4 registers into the template RAMs          +190.8          +28.4
-template RAMs into the S6 template register  +510.0          +171.6
-field rewrite (S6)                           +248.8          +4.5
-snapshot crossbar (S4)                       +14.4           +6.3
-copy header assembly (S7)                    +670.7          +4.9
-copy_* ports                                 +210.4          +39.6
-===========================================  ==============  =============
+===========================================  =================  ================
+Path                                         Setup, SS (ps)     Hold, FF (ps)
+===========================================  =================  ================
+S4 registers into the template RAMs          +69.5 (+190.8)     +14.5 (+28.4)
+template RAMs into the S6 template register  +521.1 (+510.0)    +152.1 (+171.6)
+field rewrite (S6)                           +191.7 (+248.8)    +8.2 (+4.5)
+snapshot crossbar (S4)                       +50.0 (+14.4)      +8.2 (+6.3)
+copy header assembly (S7)                    +690.3 (+670.7)    +8.1 (+4.9)
+copy_* ports                                 +151.0 (+210.4)    +45.3 (+39.6)
+===========================================  =================  ================
 
-The template read has about half a cycle to spare, and the snapshot is the
-tighter of the two paths. The first two rows pass through the RAMs, whose views
-are typical only, and are estimates.
+The template read has about half a cycle to spare, and the S4 paths into the
+template RAMs are now the tighter side of the copy path at SS (+69.5 ps, the
+chip enable of one template RAM). The first two rows pass through the RAMs,
+whose views are typical only, and are estimates.
 
 Repair and hold buffers in the fixed outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The reduced cell list takes out the hold buffers (HB1xp67 to HB4xp67), the
 fractional drives and the larger AOI and OAI gates, so repair builds from
-larger cells in the outline fixed at RTL freeze. In run full4, repair to a hold
-margin of 5 ps, and of 20 ps at the data inputs, left 4,516 hold buffers in the
-final database (4,214 after the clock tree and 302 after global routing, 2,603
-of them on input ports), and the block holds 52,783 placed cells against the
-50,000 planned. Run full3, with 5 ps at every input, had 3,729 hold buffers and
+larger cells in the outline fixed at RTL freeze. In run full9 the final
+database holds 4,326 hold buffers (release 1.0: 4,516): 2,009 on input
+ports, 1,155 in the vector delay line, 447 in the input stage, 443 on scan
+hops, 232 in the copy path and 40 others, all asked for by the FF corner
+(scripts/hold_buffers.tcl). Release 1.1 aimed at half of release 1.0's count
+and missed it; the runs folder gives the attempts and the cause, the derated
+clock paths that a hop or an input path does not share. The block holds
+54,337 placed cells, 510 of them spare and tie cells, against the 50,000
+planned. Run full3, with 5 ps at every input, had 3,729 hold buffers and
 51,998 cells, run full2, with a margin of 10 ps, 8,718 hold buffers and 56,989
 cells, and run full1, with a margin of 2 ps, 2,229 hold buffers and 50,217
-cells. The cell area is 7,858 um2 and the routed utilization 58.7% (55.9% at
-floorplan), in the unchanged core of 153.792 x 231.120 um. Every band is within
-1.7 points of its limit. Setup holds +7.8 ps at SS, on the state update loop at
-the write data of a state RAM, whose view is typical only. Hold is met by
-+7.6 ps at SS, +5.0 ps at TT and +2.0 ps at FF, the worst in the vector delay
-line, and the data inputs keep at least +5.8 ps at FF (in_vector[477]).
+cells. The cell area is 8,099.0 um2 and the routed utilization 59.4% (58.7% in
+release 1.0), in the unchanged core of 153.792 x 231.120 um. Every band is
+within 0.8 points of its limit. Setup holds +15.1 ps at SS, at an input
+register behind in_vector[504] (release 1.0: +7.8 ps on the state update
+loop). Hold is met by +11.7 ps at SS, +10.9 ps at TT and +3.5 ps at FF (release
+1.0: +7.6, +5.0 and +2.0 ps); the worst at FF is the vector delay line's last
+stage into four orig_vector port registers, and the data inputs keep at least
++4.6 ps at FF (in_vector[464]).

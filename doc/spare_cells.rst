@@ -28,8 +28,8 @@ SDFHx1_ASAP7_75t_L           1       a state bit (QN only), on scan as any flop
 TIELOx1_ASAP7_75t_L          1       holds every input of the cluster low
 ===========================  ======  ===========================================
 
-That is 480 spare cells in all, about 0.9% of the design's placed cells,
-with 30 tie cells. Every input of a cluster (the flip-flop's D, SI, SE and
+That is 480 spare cells in all, about 0.9% of the design's placed cells
+(54,337 on run full9, release 1.1), with 30 tie cells. Every input of a cluster (the flip-flop's D, SI, SE and
 CLK too) is tied low through the cluster's own tie cell; every output is
 open. The flip-flop's clock pin is tied, so the clock tree never reaches it;
 a fix that uses it joins its CLK to the nearest leaf net of the clock tree,
@@ -47,7 +47,8 @@ middle band, which holds the logic; six stand beside the west edge's input
 registers and six beside the east edge's output registers, each at the mean
 place of one sixth of those registers taken along the edge. The places are
 computed on the database, so they follow the placement; those below are of
-run full6 (runs folder), from the flow's log (``spare cells: cluster``).
+run full9, release 1.1 (runs folder), from the flow's log (``spare cells:
+cluster``), and runs full6 and v6r logged the same places.
 
 .. list-table::
    :header-rows: 1
@@ -104,4 +105,11 @@ new RTL, in these steps (after the sign-off's closing notes, 'ECOs' and
 
 Not done here: no fix has been made with these cells. The flow of steps 2
 to 6 has not been run on this design; the sign-off's notes report it on
-another kit.
+another kit. Its routing step is a known risk here: the routed branch of
+the ECO stage, which re-routes a few nets of the routed block in the same
+way after adding hold buffers, made the router work over the whole block
+(14 to 18 minutes a pass) and left 286 to 410 violations that the next
+passes barely reduced (runs ecob, full4 and full6; design review, row 31).
+A metal-only fix should first be tried on a copy of the release's database
+with the route of a single changed net, and the router's behaviour read
+before it is trusted.
