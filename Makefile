@@ -187,5 +187,35 @@ $(HOLD_DIR)/%.txt: FORCE
 	  openroad -exit -no_init scripts/hold_classes.tcl > $(HOLD_DIR)/$*.log 2>&1 || { tail -5 $(HOLD_DIR)/$*.log; exit 1; }
 	sed -n '/^hold by path class/,$$p' $(HOLD_DIR)/$*.log > $@
 
+# trial of the spare cells' metal-only flow on a copy of the final layout: two spare inverters of cluster
+# m11 in series into one nearby net, which keeps the function (scripts/metal_eco_trial.tcl), then the
+# released fillers put back (scripts/metal_eco_fillers.tcl). It reads the final database as it is, writes a
+# flow variant of its own (metal_eco), never the flow's results, and then runs the flow's final report and
+# GDS steps on that variant
+TRIAL_VARIANT = metal_eco
+TRIAL_RESULTS = $(FLOW_DIR)/results/asap7/egress_mirror/$(TRIAL_VARIANT)
+TRIAL_NET = _21613_
+TRIAL_SPARES = spare_m11_inv_0 spare_m11_inv_1
+# the first try of this edit (run metaltrial1) stopped in the router's third pass with DRT-1231 on the SI pin
+# of u_descriptor_queue.u_read_side.issue_ptr[0], on this net, which it had not touched; the closing
+# notes' cure is to route that net again too
+TRIAL_EXTRA_NETS = _01552_
+.PHONY: metal-eco-trial
+metal-eco-trial:
+	@test -f $(RESULTS)/6_final.odb || { echo "metal-eco-trial: no $(RESULTS)/6_final.odb; run make final first"; exit 1; }
+	rm -rf $(TRIAL_RESULTS) $(FLOW_DIR)/logs/asap7/egress_mirror/$(TRIAL_VARIANT) $(FLOW_DIR)/reports/asap7/egress_mirror/$(TRIAL_VARIANT)
+	mkdir -p $(TRIAL_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(TRIAL_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(TRIAL_VARIANT) NUM_CORES=$(ROUTE_THREADS) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/metal_eco_trial.tcl RUN_LOG_NAME_STEM=metal_eco_trial \
+	  TRIAL_ODB=$(CURDIR)/$(RESULTS)/6_final.odb TRIAL_SDC=$(CURDIR)/$(RESULTS)/6_final.sdc \
+	  TRIAL_DIR=$(CURDIR)/$(TRIAL_RESULTS) TRIAL_NET=$(TRIAL_NET) TRIAL_SPARES="$(TRIAL_SPARES)" \
+	  TRIAL_EXTRA_NETS="$(TRIAL_EXTRA_NETS)" run
+	$(ORFS) FLOW_VARIANT=$(TRIAL_VARIANT) FILL_CELLS="$(FILL_CELLS)" \
+	  RUN_SCRIPT=$(CURDIR)/scripts/metal_eco_fillers.tcl RUN_LOG_NAME_STEM=metal_eco_fillers \
+	  TRIAL_ODB=$(CURDIR)/$(RESULTS)/6_final.odb TRIAL_SDC=$(CURDIR)/$(RESULTS)/6_final.sdc \
+	  TRIAL_DIR=$(CURDIR)/$(TRIAL_RESULTS) run
+	$(ORFS) FLOW_VARIANT=$(TRIAL_VARIANT) FILL_CELLS="$(FILL_CELLS)" do-6_report do-gds
+
 # hand-off views
 include flow/views.mk
