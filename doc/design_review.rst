@@ -344,10 +344,41 @@ that covers it.
      - runs v6r, full9 (electrical check)
    * - 35
      - The metal-only flow for the spare cells re-routes changed nets on
-       the routed block, the step that never converged for the ECO's
+       the routed block, the step that had not converged for the ECO's
        routed hold buffers (row 31).
      - minor
-     - Open: *egress_mirror spare cells* names the risk and asks for a
-       trial on a copy of the release's database before the flow is
-       trusted; no fix has been made with the spares.
-     - runs ecob, full4, full6 (row 31); no metal-only run
+     - Tried on a copy of release 1.1's database (make metal-eco-trial):
+       the router converges in 5 passes once a net that stopped it with
+       DRT-1231 is routed again too, and the released fillers are put back
+       by name, so that every cell is as released. *egress_mirror spare
+       cells* gives the steps. No fix has been made with the spares.
+     - runs metaltrial1, metaltrial2, metaltrial3
+   * - 36
+     - The routed ECOs of runs ecob, full4 and full6 (row 31) were judged
+       not to converge from their first two or three passes. On the
+       metal-only trial the same router kept 410, 410 and 397 violations
+       over its first three passes and reached 0 in the fifth; a full
+       route of this block has the same shape (about 15,000 left after its
+       second and third passes, 1,445 after its fourth). Most of those
+       violations (384 of 397) were M1 and M2 spacing of clock-tree nets
+       at their pins and the rails, which the router mends in its later
+       passes.
+     - minor
+     - Recorded. The ECO stage's routed branch still runs only with
+       ECO_ROUTED_BUFFERS=1 and was not run again; with its 10 passes and
+       the DRT-1231 cure it may now converge, which release 1.1 does not
+       need (no hold miss is left for it).
+     - runs metaltrial2, metaltrial3, full10
+   * - 37
+     - ``filler_placement`` picks a filler's threshold flavour from its
+       neighbours. The flow places fillers before the ECO stage's
+       threshold swaps, so filling again after a metal-only edit gave 936
+       fillers and decaps the other flavour: a change of the implant
+       layers, not a metal-only change.
+     - moderate
+     - The metal-only flow puts the released fillers back by name, master,
+       place and orientation (scripts/metal_eco_fillers.tcl) and fails on
+       any cell that differs from the start. The released layout keeps
+       its fillers as the flow placed them; the sign-off's DRC passes
+       them.
+     - run metaltrial3

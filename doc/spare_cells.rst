@@ -75,41 +75,72 @@ cluster``), and runs full6 and v6r logged the same places.
 Each cluster's cells lie within 1.0 um of its centre (the flow's log,
 ``spare cells: 480 cells in 30 clusters``).
 
-doc/images/egress_mirror_full6_placed.png, the final layout of run full6,
-shows the clusters in green (scripts/layout_view.tcl marks every instance
-named ``spare_*``). The layout picture of release 1.0 has no spare cells.
+doc/images/egress_mirror_full9_placed.png, the final layout of run full9
+(release 1.1), shows the clusters in green (scripts/layout_picture.tcl, through
+scripts/layout_view.tcl, marks every instance named ``spare_*``), as does run full6's picture,
+doc/images/egress_mirror_full6_placed.png. The layout picture of release 1.0 has no spare cells.
 
 Metal-only fix
 --------------
 
 No tool here computes a functional patch; the fix is made by hand from the
 new RTL, in these steps (after the sign-off's closing notes, 'ECOs' and
-'ihp-sg13g2, at size'):
+'ihp-sg13g2, at size'). scripts/metal_eco_trial.tcl (``make
+metal-eco-trial``) carries out steps 2 to 5 for a one-net edit and is the
+model for a real fix:
 
 1. Change the RTL, synthesize it, and find the gates that the change adds
    in the changed registers' fan-in cones. Map them onto the spare cells
    of the nearest cluster.
-2. In OpenROAD, from the release's 6_final.odb: read the sign-off's
-   parasitics for timing, then ``global_route -start_incremental``.
+2. In OpenROAD, from the release's 6_final.odb: note every cell's master
+   and place, take the fillers out (``remove_fillers``; their shapes were
+   placed after the block was routed), then ``global_route
+   -start_incremental``.
 3. Disconnect each used spare's inputs from the tie net and connect them to
-   the fix's nets; connect its output to its loads. Run
-   ``odb::dbWire_destroy`` on every net whose pins changed.
-4. ``global_route -end_incremental``, then ``detailed_route``. No cell is
-   added, moved, resized or removed, fillers included.
+   the fix's nets; connect its output to its loads. Clear and set again
+   the spare's dont_touch around the edit. Run ``odb::dbWire_destroy`` on
+   every net whose pins changed.
+4. ``global_route -end_incremental``, then ``detailed_route`` with the
+   flow's 10 passes. Its first two passes work over the whole block (15
+   minutes each) and the violations fall only in the fourth and fifth;
+   do not stop it earlier. If it stops with DRT-1231 (a pin without an
+   access point) on a net that the fix did not touch, destroy that net's
+   wires as well and route again. Then put the released fillers and
+   decaps back, each under its own name, master, place and orientation
+   (scripts/metal_eco_fillers.tcl), and compare every cell with step 2:
+   no cell is added, moved, resized or removed. ``filler_placement``
+   can't serve here: it picks each filler's threshold flavour from its
+   neighbours, and since the ECO stage's threshold swaps came after the
+   flow placed the fillers, it would give 936 of them the other flavour,
+   a change of the implant layers.
 5. Write the result as 6_1_fill.odb, with its SDC, under a new
    FLOW_VARIANT, and run ``make do-6_report do-gds`` there.
-6. Sign off with the released 6_final.odb as the start of the frozen check
-   and ``keep = ["base_layers", "pins", "outline"]``: the same cells in the
-   same places, only wires and vias changed. The equivalence check then
+6. Sign off with ``-D results=`` naming that variant's results folder. A
+   real fix also runs the frozen check from the released 6_final.odb with
+   ``keep = ["base_layers", "pins", "outline"]`` (the same cells in the
+   same places, only wires and vias changed), and the equivalence check
    compares the final netlist with the new RTL's synthesis.
 
-Not done here: no fix has been made with these cells. The flow of steps 2
-to 6 has not been run on this design; the sign-off's notes report it on
-another kit. Its routing step is a known risk here: the routed branch of
-the ECO stage, which re-routes a few nets of the routed block in the same
-way after adding hold buffers, made the router work over the whole block
-(14 to 18 minutes a pass) and left 286 to 410 violations that the next
-passes barely reduced (runs ecob, full4 and full6; design review, row 31).
-A metal-only fix should first be tried on a copy of the release's database
-with the route of a single changed net, and the router's behaviour read
-before it is trusted.
+Trial
+~~~~~
+
+No fix has been made with these cells. The flow of steps 2 to 6 has been
+tried once, complete, on a copy of release 1.1's final database (run
+full10, which equals run full9): ``make metal-eco-trial`` puts two spare
+inverters of cluster m11 in series into one net of the middle band, which
+keeps the function. Its record is *full10 and the metal-only trial* (runs
+folder, run metaltrial3):
+
+- The router converged in 5 passes and 45 minutes (410, 410, 397, 41 and
+  0 violations), after the wires of one untouched net on which the first
+  try had stopped with DRT-1231 were destroyed too.
+- With the released fillers put back, every one of the 136,289 cells
+  (fillers and decaps included) has the name, master, place, orientation
+  and placement status that it had at the start.
+- ``signoff run signoff/egress_mirror.toml -D results=...`` on the
+  edited layout read SIGNOFF PASS with 31 checks passed, equiv, rtl, lvs,
+  drc and routing among them.
+- Not shown: the frozen check from the released database with
+  ``base_layers`` kept (the script's comparison of every cell stands
+  in), which nets' metal the router rewrote beyond the edit's five, and
+  a fix of more than one net.

@@ -309,7 +309,47 @@ decided something are beside this table.
      - 0 (router), 0 (DRC check)
      - 153.792 x 231.120
      - 14-full9
+   * - full10
+     - bbd8591, ``make signoff`` from a clean checkout on a new machine (release 1.1 rebuilt)
+     - GDS; SIGNOFF PASS (29 passed), every project script and the integration check passed; every recorded figure equal to full9's
+     - ``+15.1``
+     - 0
+     - ``+3.5`` (FF)
+     - 0
+     - 0 (router), 0 (DRC check)
+     - 153.792 x 231.120
+     - 15-full10-metal-eco
+   * - metaltrial1
+     - scripts/metal_eco_trial.tcl as first written (uncommitted), on run full10's final layout
+     - metal-only edit of one net; the router stopped in its third pass with DRT-1231 on an untouched net
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 410 (router) after two passes
+     - 153.792 x 231.120
+     - 15-full10-metal-eco
+   * - metaltrial2
+     - the same edit with that net's wires destroyed too (script being changed while it ran)
+     - detailed route converged in 5 passes; the session stopped after the route, before writing
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0 (router)
+     - 153.792 x 231.120
+     - 15-full10-metal-eco
+   * - metaltrial3
+     - scripts/metal_eco_trial.tcl as before 27d34af (fillers placed again), then scripts/metal_eco_fillers.tcl of 27d34af, on run full10's final layout
+     - GDS of the edit with the released fillers put back; SIGNOFF PASS (31 passed); every cell as at the start
+     - ``+15.6``
+     - 0
+     - ``+3.5`` (FF)
+     - ``-``
+     - 0 (router), 0 (DRC check)
+     - 153.792 x 231.120
+     - 15-full10-metal-eco
 
-runs/signoff.csv holds the main figures of the last recorded sign-off run (run full9, release 1.1, equal to run v6r's; release 1.0's were run full5's). It
+runs/signoff.csv holds the main figures of the last recorded sign-off run (run full9, release 1.1, equal to run v6r's and, on a new machine, to run full10's; release 1.0's were run full5's). It
 is written by ``signoff run signoff/egress_mirror.toml --record`` and read by
 the sign-off's record check, which holds later runs to within 2% of it.

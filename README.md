@@ -35,12 +35,13 @@ release 1.0 stays buildable from its commit.
 | Release | Commit | Run | Verdict | Rebuild |
 |---|---|---|---|---|
 | 1.0 | 6d524a2 (layout), 456fca2 (last commit of 1.0) | full4, rebuilt by full5 from 0f70f84 | SIGNOFF PASS, 30 checks with `--release` | `git checkout 456fca2`, then `make signoff` into an empty build folder (2 h 16 min on run full5) |
-| 1.1 | 2978d53 (layout, views and flow); the release documents follow in later commits that change no flow file | full9 | SIGNOFF PASS, 29 checks with `--record` in a clean clone, 31 with `--release` | `git checkout` of 2978d53 or any later commit of 1.1, then `make signoff` into an empty build folder (2 h 19 min on run full9) |
+| 1.1 | 2978d53 (layout, views and flow); the release documents and the metal-only trial follow in later commits that change no file that `make signoff` reads | full9, rebuilt by full10 from bbd8591 on a new machine | SIGNOFF PASS, 29 checks with `--record` in a clean clone, 31 with `--release` | `git checkout` of 2978d53 or any later commit of 1.1, then `make signoff` into an empty build folder (2 h 19 min on run full9, 2 h 24 min on run full10) |
 
 doc/release_notes.rst gives what each release contains, what changed from
 1.0 to 1.1 with every figure before and after, and what was not run.
-runs/14-full9.rst is the record of run full9, runs/09-full5.rst that of
-release 1.0's rebuild.
+runs/14-full9.rst is the record of run full9, runs/15-full10-metal-eco.rst
+that of release 1.1's rebuild (every recorded figure equal to full9's) and
+of the metal-only trial, runs/09-full5.rst that of release 1.0's rebuild.
 
 **RTL freeze** is at commit 3b394da. The outline is fixed from then on: die
 158.112 x 235.440 um, core 153.792 x 231.120 um, and from release 1.1 every
@@ -125,7 +126,11 @@ Release 1.1, target by target (figures of run full9):
   SLVT cell, and 176.2 mW on the workload at SS (174.2 mW).
 - Spare cells (target 7): met as a layout; 480 cells in 30 clusters with 30
   tie cells (doc/spare_cells.rst), in the picture above in green, their
-  flip-flops off the chains. The metal-only flow there has not been run.
+  flip-flops off the chains. The metal-only flow there was tried once on
+  a copy of the release's database (`make metal-eco-trial`, run
+  metaltrial3): two spare inverters put in series into one net, routed
+  in 5 passes with no violation, every cell as released, fillers
+  included, and its sign-off read SIGNOFF PASS (31 checks). No fix has been made with the spares.
 
 signoff/pending lists the three missed targets (release-1.1:hold_inside,
 hold_buffers, bands) with run v6r's figures, which run full9 repeated
@@ -136,10 +141,15 @@ Open and known weaknesses of release 1.1:
 - Hold at FF is +3.5 ps inside the block (four endpoints) and the data
   inputs keep +4.6 ps at FF; the block has not been timed flat in a top.
 - The middle band stands at 59.6% routed, 0.4 points under its 60% limit.
-- The routed branch of the ECO stage (hold buffers routed in place) never
-  converged on this design and runs only with ECO_ROUTED_BUFFERS=1; the
-  metal-only flow for the spare cells would route the same way (design
-  review, rows 31 and 35).
+- The routed branch of the ECO stage (hold buffers routed in place) runs
+  only with ECO_ROUTED_BUFFERS=1; its earlier tries were stopped in the
+  router's second or third pass, before the passes in which the metal-only
+  trial's route converged, and it has not been run again (design review,
+  rows 31 and 36).
+- The metal-only flow has been tried on one net only, and its sign-off
+  did not run the frozen check from the released database with base
+  layers kept; the trial's own comparison of every cell stands in
+  (design review, rows 35 and 37).
 - The flow's hold-buffer count is sensitive to the order in which objects
   are made: a change before the clock tree can move it by a fifth or more
   (design review, row 30).
@@ -192,6 +202,17 @@ SIGNOFF_ARGS=--record` also rewrites runs/signoff.csv. Stages: `make libs
 synth floorplan place cts grt route eco final`.
 Each stage keeps its database under build/flow and runs again only when the
 content of its inputs changes.
+
+`make metal-eco-trial`, after `make final`, tries the spare cells'
+metal-only flow on a copy of the final layout (doc/spare_cells.rst,
+'Trial'): two spare inverters of cluster m11 put in series into one net,
+routed again (45 minutes on 8 threads, up to 28 GB; never beside another
+detailed route), the released fillers put back, and the flow's final report
+and GDS written to the flow variant metal_eco. It fails when the router
+leaves a violation or any cell differs from the start. `signoff run
+signoff/egress_mirror.toml -D
+results=build/flow/results/asap7/egress_mirror/metal_eco --out
+build/signoff/metal_eco` then judges that layout.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts ($FLOW_HOME), Yosys with read_slang, Verilator, Icarus
