@@ -35,7 +35,7 @@ release 1.0 stays buildable from its commit.
 | Release | Commit | Run | Verdict | Rebuild |
 |---|---|---|---|---|
 | 1.0 | 6d524a2 (layout), 456fca2 (last commit of 1.0) | full4, rebuilt by full5 from 0f70f84 | SIGNOFF PASS, 30 checks with `--release` | `git checkout 456fca2`, then `make signoff` into an empty build folder (2 h 16 min on run full5) |
-| 1.1 | 2978d53 (layout, views and flow); the release documents and the metal-only trial follow in later commits that change no file that `make signoff` reads | full9, rebuilt by full10 from bbd8591 on a new machine | SIGNOFF PASS, 29 checks with `--record` in a clean clone, 31 with `--release` | `git checkout` of 2978d53 or any later commit of 1.1, then `make signoff` into an empty build folder (2 h 19 min on run full9, 2 h 24 min on run full10) |
+| 1.1 | 2978d53 (layout, views and flow); the release documents and the metal-only trial (a make target of its own) follow in later commits that change nothing that `make signoff` builds | full9, rebuilt by full10 from bbd8591 on a new machine | SIGNOFF PASS, 29 checks with `--record` in a clean clone, 31 with `--release` | `git checkout` of 2978d53 or any later commit of 1.1, then `make signoff` into an empty build folder (2 h 19 min on run full9, 2 h 24 min on run full10) |
 
 doc/release_notes.rst gives what each release contains, what changed from
 1.0 to 1.1 with every figure before and after, and what was not run.
@@ -130,7 +130,8 @@ Release 1.1, target by target (figures of run full9):
   a copy of the release's database (`make metal-eco-trial`, run
   metaltrial3): two spare inverters put in series into one net, routed
   in 5 passes with no violation, every cell as released, fillers
-  included, and its sign-off read SIGNOFF PASS (31 checks). No fix has been made with the spares.
+  included, and its sign-off read SIGNOFF PASS (31 checks). No fix has
+  been made with the spares.
 
 signoff/pending lists the three missed targets (release-1.1:hold_inside,
 hold_buffers, bands) with run v6r's figures, which run full9 repeated
