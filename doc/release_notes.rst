@@ -168,8 +168,9 @@ Not run or estimated in release 1.1
   *egress_mirror spare cells* was tried once on a copy of the release's
   database (run metaltrial3, a one-net edit that keeps the function): the
   router converged in 5 passes, every cell stayed as released, fillers
-  included, and its sign-off read SIGNOFF PASS (31 checks). A real fix would also need the frozen
-  check run from the released database with base layers kept.
+  included, and its sign-off read SIGNOFF PASS (31 checks). A real fix
+  would also need the frozen check run from the released database with
+  base layers kept.
 - The block has not been timed flat in a top.
 - The rest of release 1.0's list below still stands, except its last item:
   output ports now have a transition limit, which the sign-off judges.

@@ -76,18 +76,21 @@ Each cluster's cells lie within 1.0 um of its centre (the flow's log,
 ``spare cells: 480 cells in 30 clusters``).
 
 doc/images/egress_mirror_full9_placed.png, the final layout of run full9
-(release 1.1), shows the clusters in green (scripts/layout_picture.tcl, through
-scripts/layout_view.tcl, marks every instance named ``spare_*``), as does run full6's picture,
-doc/images/egress_mirror_full6_placed.png. The layout picture of release 1.0 has no spare cells.
+(release 1.1), shows the clusters in green (scripts/layout_picture.tcl,
+through scripts/layout_view.tcl, marks every instance named
+``spare_*``), as does run full6's picture,
+doc/images/egress_mirror_full6_placed.png. The layout picture of release
+1.0 has no spare cells.
 
 Metal-only fix
 --------------
 
 No tool here computes a functional patch; the fix is made by hand from the
 new RTL, in these steps (after the sign-off's closing notes, 'ECOs' and
-'ihp-sg13g2, at size'). scripts/metal_eco_trial.tcl (``make
-metal-eco-trial``) carries out steps 2 to 5 for a one-net edit and is the
-model for a real fix:
+'ihp-sg13g2, at size'). ``make metal-eco-trial`` carries out steps 2
+to 5 for a one-net edit (scripts/metal_eco_trial.tcl for the edit and the
+route, scripts/metal_eco_fillers.tcl for the fillers and the comparison)
+and is the model for a real fix:
 
 1. Change the RTL, synthesize it, and find the gates that the change adds
    in the changed registers' fan-in cones. Map them onto the spare cells

@@ -20,6 +20,24 @@ file after the run: every recorded figure equals run full9's. The router's
 totals are full9's too (871,994 um of wire, 802,914 vias), and so are the
 hold report's classes and the 4,326 hold buffers.
 
+The verdict and check lines, as the run's log gave them::
+
+    SIGNOFF PASS egress_mirror: 29 passed; not applicable: lock, antenna, levels, faults, record
+    PASS bands              north band 84.0 um high: 59.3%, at most 60% wanted
+    PASS bands              middle band 62.6 um high: 59.6%, at most 60% wanted
+    PASS bands              south band 84.5 um high: 59.2%, at most 60% wanted
+    corner SS: largest difference 1.5 ps, 0 misses over 5.0 ps
+    corner TT: largest difference 1.3 ps, 0 misses over 5.0 ps
+    corner FF: largest difference 1.2 ps, 0 misses over 5.0 ps
+    compare_slacks: every port within the tolerance
+    hold by path class at FF, ps (endpoints; of them under +6 ps)
+    register to register          3.5   4539      4  u_vector_delay.s7_vector[266]$_DFF_P_/QN -> u_output_stage.orig_vector[266]$_SDFF_PP0_/D
+    hold buffers by path class
+    total                      4326
+
+No layout picture was made of this run: its layout is run full9's, whose
+picture is doc/images/egress_mirror_full9_placed.png.
+
 =============================  ===========================================
 Stage                          Time
 =============================  ===========================================
@@ -152,6 +170,11 @@ metaltrial3
 
   Wall time: edit and route 48 minutes (the router 45 on 8 threads, up to
   28.0 GB), fillers, final report and GDS 4 minutes, sign-off 13 minutes.
+
+No layout picture was made of the trial either: every cell stands where
+it stands in run full9's picture (doc/images/egress_mirror_full9_placed.png,
+spare cells in green), and a placement picture does not show the changed
+wires.
 
 What the trial does not show
 ----------------------------
