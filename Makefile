@@ -106,12 +106,19 @@ SIGNOFF_DIR = build/signoff
 # cells are on their rows, and so on the supply rails, only after detailed placement
 PLACED_ODB = $(RESULTS)/3_place.odb
 
-.PHONY: test model-test function early floorplan-check
+.PHONY: test model-test cases-check function early floorplan-check
 
-test: model-test function early floorplan-check
+test: model-test cases-check function early floorplan-check
 
 model-test:
 	python3 -m model.test_model
+
+# the committed cases are the generator's output, and its checks on the model's result pass
+CASES_DIR = build/cases
+cases-check:
+	rm -rf $(CASES_DIR)
+	python3 tests/gen_cases.py --out $(CASES_DIR)
+	for run in $$(ls $(CASES_DIR)); do diff -r -q tests/cases/$$run $(CASES_DIR)/$$run || exit 1; done
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_DIR)/function

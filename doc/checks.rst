@@ -88,8 +88,9 @@ Phase         Resets
 ============  =============================================================
 power_up      both low from time 0 until each clock has had 8 rising edges
 core_reset    core_rst_n low for 3 rising edges of core_clk
-tm_reset      tm_rst_n low for 3 rising edges of tm_clk
-both_resets   both low together, each for 3 rising edges of its own clock
+tm_reset      tm_rst_n low for 6 rising edges of tm_clk
+both_resets   both low together, core_rst_n for 3 rising edges of core_clk
+              and tm_rst_n for 6 of tm_clk
 ============  =============================================================
 
 in_valid is high in three cycles of four, with data vectors that request no
@@ -154,6 +155,38 @@ both clock pins of each register file. The tree's own buffers are held to the
 general slew limit by the sign-off. The log of each session lists the pins
 over the limit.
 
+Testbench cases
+---------------
+
+``tests/gen_cases.py`` writes the testbench's cases from the reference model
+(``model/egress_mirror.py``), and the testbench holds the RTL and the
+netlists to the model's outputs cycle by cycle. Since the model follows the
+interface's register description, it would reproduce a fault of that
+description, so the generator also checks the model's result against rules
+that the ports alone show. Every pair that the traffic manager takes outside
+a tm reset edge must be one that an admitted vector wrote, later in the
+queue than the pair taken before it. The tm_reset run ends with 101 slots of
+a second tm reset against the end of a flush, at full rate with pairs
+queued. In each slot the second reset's first reset edge falls on one tm_clk
+edge from the one before the tm side drops its request to the one after it
+stops flushing, alone or with a core reset whose first reset edge falls on
+one core_clk edge from two before the core first sees the second request to
+one after the last. Each slot must end with the write, read and issue
+pointers equal once the queue has drained, admit a vector after the core sees
+the request fall, and deliver that vector's pair first after the flush. A
+copy of the slot after power-up at the same phase of the two clocks finds
+the edges, and the slot itself must match them. The generator writes the
+files and then exits with 1 if any rule fails.
+
+``make cases-check``, part of ``make test``, runs the generator into
+``build/cases`` and fails when it fails or when any case differs from the
+committed one.
+
+``model/test_model.py`` sweeps the same second reset at tm_clk periods of
+481, 640, 909 and 955 ps with eight phases each, against core_clk at 960 ps.
+At the minimum length of the interface's Resets section no slot breaks these
+rules, and at 3 edges some slot does at every period.
+
 Bad inputs
 ----------
 
@@ -189,6 +222,12 @@ the routed database with    one signal wire on M8                    check_floor
 the placed database with    one spare flip-flop's SE on scan_en      check_floorplan.tcl  scan: 1 input of the 30 spare
 ``spare_input_loose.tcl``   rather than on its cluster's tie cell                         flip-flops not tied low
                             (pilot of run full6, commit e342f45)                          (spare_m00_sdff_0/SE)
+``gen_cases.py``, 3 edges   tm resets of 3 edges in every case       the generator's      tm_reset fails: a pair taken that
+                            (``--tm-reset-edges 3``)                 rules                no admitted vector wrote, 2 wrong
+                                                                                          first pairs after a flush, the
+                                                                                          pointers apart after slot 22
+an edited copy of a case    one line of the soak run's               make cases-check     the file differs
+                            tm_stimulus.hex changed                  (the diff)
 ==========================  =======================================  ===================  =================================
 
 The bad GDS and the bad database are not kept, since the project commits no

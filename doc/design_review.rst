@@ -382,3 +382,21 @@ that covers it.
        its fillers as the flow placed them; the sign-off's DRC passes
        them.
      - run metaltrial3
+   * - 38
+     - A tm reset of the minimum of 3 edges whose first reset edge comes
+       while the tm side waits for the acknowledge of its previous request
+       to fall raises a new request while that acknowledge is high, and
+       drops it on the old acknowledge at its first edge out of reset. When
+       the core saw the one-cycle gap between the requests, it admitted
+       vectors in the gap, and a core reset that still saw the new request
+       cleared the write pointer after the read side had stopped following
+       it: stale pairs on desc_*, the pointers apart and every vector
+       dropped until the read side went round.
+     - serious
+     - The minimum tm reset is 3 + ceil(2 * P_core / P_tm) edges of tm_clk
+       (6 at the rated periods), long enough for the old acknowledge to
+       fall, so the flush ends only on an acknowledge raised for its own
+       request (*egress_mirror interface*, Resets). The RTL is unchanged.
+       The generator's rules on the model catch the fault at 3 edges.
+     - test=tm_reset (101 slots of a second tm reset, alone and with a core
+       reset), the model's sweep at four clock ratios, make cases-check

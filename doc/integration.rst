@@ -181,7 +181,9 @@ core_clk (960 ps) clocks everything but the read side of the descriptor
 queue, which runs on tm_clk (909 ps). The two clocks are asynchronous to each
 other, and their only crossings are the queue's Gray pointers and its flush
 handshake, each through a two-stage synchronizer inside the block. The top
-needs no timing between them.
+needs no timing between them. tm_clk's period must be shorter than
+core_clk's, and any such ratio is allowed. The ratio sets the minimum tm
+reset (see Resets).
 
 The insertion delay is the clock arrival at the register clock pins after the
 block's clock pin, at the sign-off's derates (5% early and late). It was
@@ -231,16 +233,20 @@ of that clock and has no hold check. Every flip-flop has a synchronous
 reset or none. The tables (session, profile, template, state) survive both
 resets.
 
-==========  =======================================  ==========================  ========================
-Reset       Synchronizer                             Minimum assertion           Pin to first stage, SS
-==========  =======================================  ==========================  ========================
-core_rst_n  u_core_reset_sync, 2 stages on core_clk  3 rising edges of core_clk  +395.2 ps against 960 ps
-tm_rst_n    u_tm_reset_sync, 2 stages on tm_clk      3 rising edges of tm_clk    +661.3 ps against 909 ps
-==========  =======================================  ==========================  ========================
+==========  =======================================  =====================================  ========================
+Reset       Synchronizer                             Minimum assertion                      Pin to first stage, SS
+==========  =======================================  =====================================  ========================
+core_rst_n  u_core_reset_sync, 2 stages on core_clk  3 rising edges of core_clk             +395.2 ps against 960 ps
+tm_rst_n    u_tm_reset_sync, 2 stages on tm_clk      3 + ceil(2 * P_core / P_tm) rising     +661.3 ps against 909 ps
+                                                     edges of tm_clk, 6 at 960 and 909 ps
+==========  =======================================  =====================================  ========================
 
-The slacks are from run full9. At power-up both resets must be low together
-for at least 8 rising edges of each clock, so that the flush handshake's
-synchronizers hold known values before either reset ends. A rising edge is a
+The slacks are from run full9. P_core and P_tm are the periods of core_clk
+and tm_clk. A tm reset must outlast the acknowledge of a flush that may
+still be ending, which the core can take up to two core_clk periods to drop.
+At power-up both resets must be low together for at least 8 rising edges of
+each clock, and tm_rst_n for at least its minimum, so that the flush
+handshake's synchronizers hold known values before either reset ends. A rising edge is a
 reset edge of its domain when that domain's reset pin was low at the edge two
 cycles before it.
 

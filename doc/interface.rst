@@ -41,6 +41,8 @@ scan_out           out   8                scan chain outputs
 
 All ``core_clk`` inputs are sampled on the rising edge and all outputs change
 only after a rising edge of their clock. core_clk and tm_clk are asynchronous.
+tm_clk's period must be shorter than core_clk's, and any such ratio is
+allowed. The minimum length of a tm reset depends on the ratio (see Resets).
 In functional operation scan_en and scan_mode are held low. Scan chains 0 to 6
 are clocked by core_clk and chain 7 by tm_clk.
 
@@ -335,10 +337,16 @@ Resets
 core_rst_n and tm_rst_n are asynchronous at the port and pass a two-stage
 synchronizer in their own domain. A rising edge of a clock is a reset edge of
 its domain when that domain's reset port was low at the edge two cycles
-before it. Each reset must be held low for at least 3 rising edges of its own
-clock. After power-up both must be low together for at least 8 rising edges
-of each clock, so that the flush handshake's synchronizers hold known values
-before either reset ends.
+before it. core_rst_n must be held low for at least 3 rising edges of
+core_clk. tm_rst_n must be held low for at least
+
+``N_tm = 3 + ceil(2 * P_core / P_tm)``
+
+rising edges of tm_clk, where P_core and P_tm are the two clock periods. That
+is 6 edges at the rated periods (960 and 909 ps) and 7 for a tm_clk of half
+core_clk's period. After power-up both must be low together for at least 8
+rising edges of each clock, and tm_rst_n for at least N_tm, so that the flush
+handshake's synchronizers hold known values before either reset ends.
 
 Core reset edge: the valid bits of S0 to S8 clear, the vector sampled at that
 edge is ignored, no table and no pair is written, in_flight clears, the LFSR
@@ -362,8 +370,18 @@ which the core does when it sees the request fall. Admission resumes in the
 same cycle. The read side takes every pointer value from wr_seen while it
 flushes, and the write pointer is cleared only on a core reset edge that sees
 the flush request, which is always before the acknowledge that ends the flush
-can fall. Resets in any order and overlap therefore leave the two pointers
-consistent, and after power-up both pointers are zero.
+can fall.
+
+A tm reset can come while the tm side waits for the acknowledge of its
+previous request to fall. Its first reset edge then raises a new request
+while that acknowledge is still high, and the core may or may not sample the
+short low gap between the two requests. If it does, the acknowledge falls
+less than two core_clk periods after the gap ends and reaches ack_sync2 at the
+second tm_clk edge after that. N_tm makes the reset outlast this, with one
+edge to spare, so the flush ends only on an acknowledge that the core raised
+for the new request. Vectors admitted in the gap are discarded with that flush. Resets of
+at least their minimum length, in any order and overlap, therefore leave the
+two pointers consistent, and after power-up both pointers are zero.
 
 After the flush the first pair delivered is that of the first vector admitted
 after the core sees the request fall. A pair that desc_valid and desc_ready

@@ -158,13 +158,21 @@ edge always lies between the two, so the read side takes the cleared pointer
 before it stops following. A tm_clk slower than core_clk would need one more
 synchronizer stage on the acknowledge.
 
-The minimum reset length is 3 rising edges of the reset's own clock: two to
-pass the synchronizer and one reset edge, which clears every valid bit and
-counter of that domain. The flush handshake completes by itself after a
-reset of any length, so it adds nothing to the minimum. At power-up both
-resets are held low together for 8 edges of each clock, long enough for the
-handshake's four synchronizer stages and the pointer clear to take known
-values.
+A core reset lasts at least 3 rising edges of core_clk: two to pass the
+synchronizer and one reset edge, which clears every valid bit and counter of
+the domain. A tm reset must also outlast the acknowledge of a flush that is
+still ending. When the tm side has dropped its request on the acknowledge and
+a reset edge raises it again, the core may sample the low gap between the two
+requests, and its synchronizer and acknowledge register then drop the
+acknowledge less than two core_clk periods after the gap. The acknowledge
+synchronizer takes two more tm_clk edges, and the first tm_clk edge out of
+reset must come after them, or the new flush would end on the old
+acknowledge while the core still clears the write pointer. With one edge for
+a synchronizer that resolves a cycle late, the minimum tm reset is
+3 + ceil(2 * P_core / P_tm) rising edges of tm_clk, 6 at the rated periods.
+At power-up both resets are held low together for 8 edges of each clock, and
+the tm reset for at least its own minimum, long enough for the handshake's
+four synchronizer stages and the pointer clear to take known values.
 
 Clock gates are ICGx1 cells behind a wrapper, with the test enable driven by
 scan_en or scan_mode. Full scan: plain flip-flops are replaced by SDFH scan

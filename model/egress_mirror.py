@@ -499,7 +499,8 @@ class Result:
     stats: dict = field(default_factory=dict)
 
 
-def simulate(core_inputs, tm_inputs, snapshot_bytes=32, core_offset_ps=500, tm_offset_ps=737):
+def simulate(core_inputs, tm_inputs, snapshot_bytes=32, core_offset_ps=500, tm_offset_ps=737,
+             core_period_ps=CORE_PERIOD_PS, tm_period_ps=TM_PERIOD_PS, trace=None):
     if not 24 <= snapshot_bytes <= 40:
         raise ValueError("snapshot_bytes must be 24 to 40")
 
@@ -512,14 +513,55 @@ def simulate(core_inputs, tm_inputs, snapshot_bytes=32, core_offset_ps=500, tm_o
     tm_edges = len(tm_inputs)
     i = j = 0
     while i < core_edges or j < tm_edges:
-        core_time = core_offset_ps + i * CORE_PERIOD_PS if i < core_edges else None
-        tm_time = tm_offset_ps + j * TM_PERIOD_PS if j < tm_edges else None
+        core_time = core_offset_ps + i * core_period_ps if i < core_edges else None
+        tm_time = tm_offset_ps + j * tm_period_ps if j < tm_edges else None
         if core_time is not None and core_time == tm_time:
             raise ValueError(f"core edge {i} and tm edge {j} coincide at {core_time} ps")
         if tm_time is None or (core_time is not None and core_time < tm_time):
+            before = core_state(core) if trace is not None else None
             result.core.append(core.edge(core_inputs[i], tm))
+            if trace is not None:
+                trace.append(core_step(i, core_time, before, core))
             i += 1
         else:
+            before = tm_state(tm) if trace is not None else None
             result.tm.append(tm.edge(tm_inputs[j], core))
+            if trace is not None:
+                trace.append(tm_step(j, tm_time, before, tm))
             j += 1
     return result
+
+
+# handshake and pointer registers at each edge, for checks that need more than the ports
+
+def core_state(core):
+    reset = None if core.reset_sync[1] is None else int(core.reset_sync[1] == 0)
+    return dict(reset=reset, request=core.request_sync[1], acknowledge=core.acknowledge, wr_ptr=core.wr_ptr)
+
+
+def core_step(edge, time, before, core):
+    step = dict(domain="core", edge=edge, time=time, **before)
+    step["next_wr_ptr"] = core.wr_ptr
+    step["written"] = None
+    if core.wr_ptr != before["wr_ptr"] and not (before["reset"] == 1 and before["request"] == 1):
+        step["written"] = core.queue[before["wr_ptr"] % QUEUE_DEPTH][0]
+    slot = core.stages[2] if before["reset"] == 0 else None
+    step["admitted"] = None
+    if slot is not None and not slot.config:
+        step["admitted"] = (slot.meta & ((1 << 64) - 1), slot.admitted)
+    return step
+
+
+def tm_state(tm):
+    reset = None if tm.reset_sync[1] is None else int(tm.reset_sync[1] == 0)
+    flushing = logic_or(reset, tm.flush_request, tm.ack_sync[1]) if tm.started or reset == 1 else None
+    return dict(reset=reset, request=tm.flush_request, acknowledge=tm.ack_sync[1], flushing=flushing,
+                wr_seen=None if tm.wr_sync[1] is None else binary(tm.wr_sync[1]))
+
+
+def tm_step(edge, time, before, tm):
+    step = dict(domain="tm", edge=edge, time=time, **before)
+    step["next_request"] = tm.flush_request
+    step["rd_ptr"] = tm.rd_ptr if tm.known else None
+    step["issue_ptr"] = tm.issue_ptr if tm.known else None
+    return step

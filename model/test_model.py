@@ -1,3 +1,4 @@
+import math
 import unittest
 
 from model.egress_mirror import CORE_PERIOD_PS, TM_PERIOD_PS, checksum_update, lfsr_step, simulate
@@ -314,6 +315,96 @@ class ResetTest(unittest.TestCase):
         before = tags[:-len(resumed)]
         self.assertEqual(before, list(range(len(before))))
         self.assertLess(len(before), left[last_drop]["orig_meta"] >> 38)
+
+
+# a second tm reset against the end of a flush, at several clock ratios: its first reset edge runs from the
+# tm_clk edge before the tm side drops its request to the one after it stops flushing
+class FlushRaceTest(unittest.TestCase):
+    TM_PERIODS_PS = (481, 640, 909, 955)
+    PHASES = 8
+
+    def slot(self, tm_period, tm_offset, edges, second=None):
+        core = power_up() + [
+            write(SESSION, 1, session_entry(0, 0, 0)),
+            write(PROFILE, 0, profile_entry([], 0)),
+            write(TEMPLATE, 0, 0),
+            write(STATE, 1, 0),
+        ] + [idle()] * 4
+        start = len(core)
+        core += [packet(1, tag=start + k) for k in range(90)] + [idle()] * 70
+        count = (CORE_OFFSET_PS + len(core) * CORE_PERIOD_PS - tm_offset) // tm_period + 1
+        first = (CORE_OFFSET_PS + (start + 15) * CORE_PERIOD_PS - tm_offset) // tm_period + 1
+        low = set(range(POWER_UP_EDGES)) | set(range(first, first + edges))
+        if second is not None:
+            low |= set(range(second - 2, second - 2 + edges))
+        tm_inputs = [dict(rst_n=int(j not in low), ready=int(j > first + 45)) for j in range(count)]
+        trace = []
+        result = simulate(core, tm_inputs, 32, CORE_OFFSET_PS, tm_offset, CORE_PERIOD_PS, tm_period, trace)
+        return tm_inputs, result, trace, first + edges + 1
+
+    def problems(self, tm_inputs, result, trace):
+        core_steps = [step for step in trace if step["domain"] == "core"]
+        tm_steps = [step for step in trace if step["domain"] == "tm"]
+        written = [step["written"] >> 38 for step in core_steps if step["written"] is not None]
+        reset_edges = {step["edge"] for step in tm_steps if step["reset"] == 1}
+        flush_end = max(step["edge"] for step in tm_steps if step["flushing"] == 1)
+        taken = []
+        for j in range(1, len(result.tm)):
+            ports = result.tm[j - 1]
+            if ports["desc_valid"] and tm_inputs[j]["ready"] and j not in reset_edges:
+                taken.append((j, None if ports["desc_orig"] is None else ports["desc_orig"] >> 38))
+
+        found = []
+        position = 0
+        for _, tag in taken:
+            while position < len(written) and written[position] != tag:
+                position += 1
+            if position == len(written):
+                found.append("stale pair")
+                break
+            position += 1
+        if core_steps[-1]["next_wr_ptr"] != tm_steps[-1]["rd_ptr"]:
+            found.append("pointers apart")
+        fall = max(step["edge"] for step in core_steps if step["request"] == 1)
+        admitted = [step["admitted"][0] >> 38 for step in core_steps
+                    if step["edge"] > fall and step["admitted"] and step["admitted"][1]]
+        after = [tag for j, tag in taken if j > flush_end]
+        if not admitted or not after or after[0] != admitted[0]:
+            found.append("wrong first pair")
+        return found
+
+    def sweep(self, tm_period, edges):
+        failed = scenarios = 0
+        for phase in range(self.PHASES):
+            tm_offset = 700 + phase * tm_period // self.PHASES
+            try:
+                _, _, trace, first_last = self.slot(tm_period, tm_offset, edges)
+            except ValueError:
+                continue
+            tm_steps = [step for step in trace if step["domain"] == "tm"]
+            drop = next(step["edge"] for step in tm_steps if step["edge"] > first_last and step["acknowledge"] == 1)
+            stop = next(step["edge"] for step in tm_steps if step["edge"] > drop and step["flushing"] == 0)
+            for second in range(drop - 1, stop + 2):
+                try:
+                    tm_inputs, result, trace, _ = self.slot(tm_period, tm_offset, edges, second)
+                except ValueError:
+                    continue
+                scenarios += 1
+                failed += bool(self.problems(tm_inputs, result, trace))
+        return failed, scenarios
+
+    def test_minimum_tm_reset(self):
+        for tm_period in self.TM_PERIODS_PS:
+            edges = 3 + math.ceil(2 * CORE_PERIOD_PS / tm_period)
+            failed, scenarios = self.sweep(tm_period, edges)
+            self.assertGreaterEqual(scenarios, 6 * self.PHASES, f"tm_clk {tm_period} ps")
+            self.assertEqual(failed, 0, f"tm_clk {tm_period} ps, {edges} edges")
+
+    # the three edges that pass the synchronizer alone are too short at every ratio
+    def test_three_edges_fail(self):
+        for tm_period in self.TM_PERIODS_PS:
+            failed, scenarios = self.sweep(tm_period, 3)
+            self.assertGreater(failed, 0, f"tm_clk {tm_period} ps")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import copy
+import math
 import pathlib
 import random
 import re
@@ -22,6 +24,14 @@ CORE_OFFSET_PS = 500
 # an offset of 737 ps would put tm edge 287 on core edge 272, because 237 is a multiple of gcd(960, 909)
 TM_OFFSET_PS = 738
 QUEUE_DEPTH = 128
+
+# a tm reset must outlast the acknowledge of a flush that is still ending: two core_clk periods for the core to
+# see the request's low gap and drop the acknowledge, two tm_clk edges to bring the drop back, one to act on
+# it and one for a synchronizer that resolves late
+TM_RESET_EDGES = 3 + math.ceil(2 * CORE_PERIOD_PS / TM_PERIOD_PS)
+CORE_RESET_EDGES = 3
+# both clocks come back to the same phase after this many core_clk cycles
+PHASE_CYCLES = math.lcm(CORE_PERIOD_PS, TM_PERIOD_PS) // CORE_PERIOD_PS
 
 # limits of the arrays in tb/egress_mirror_tb.sv
 MAX_CORE_CYCLES = 8192
@@ -169,6 +179,7 @@ class Case:
         self.tm_reset_edges = set()
         self.ready_spans = []
         self.window = None
+        self.flush_scenarios = []
         self.sessions = {}
         self.junk = [self.rng.getrandbits(512) for _ in range(4)]
 
@@ -319,7 +330,7 @@ def field(outputs, name):
     return outputs.get(name)
 
 
-def write_case(case):
+def model_run(case):
     core_inputs = case.core_inputs()
     end_time = core_time(len(core_inputs) - 1)
     tm_count = (end_time - TM_OFFSET_PS) // TM_PERIOD_PS + 1
@@ -327,10 +338,108 @@ def write_case(case):
     if len(core_inputs) > MAX_CORE_CYCLES or tm_count > MAX_TM_CYCLES:
         sys.exit(f"gen_cases: {case.name}: {len(core_inputs)} core cycles, {tm_count} tm cycles, over the limits")
 
+    trace = []
     result = simulate(core_inputs, tm_inputs, snapshot_bytes=case.snapshot_bytes,
-                      core_offset_ps=CORE_OFFSET_PS, tm_offset_ps=TM_OFFSET_PS)
+                      core_offset_ps=CORE_OFFSET_PS, tm_offset_ps=TM_OFFSET_PS, trace=trace)
     if len(result.core) != len(core_inputs) or len(result.tm) != tm_count:
         sys.exit(f"gen_cases: {case.name}: model returned {len(result.core)} and {len(result.tm)} cycles")
+    return core_inputs, tm_inputs, result, trace
+
+
+# checks on the model's result, against the rules that the port comparison alone would not enforce
+
+def delivered_pairs(tm_inputs, result, trace):
+    reset_edges = {step["edge"] for step in trace if step["domain"] == "tm" and step["reset"] == 1}
+    pairs = []
+    for edge in range(1, len(result.tm)):
+        outputs = result.tm[edge - 1]
+        if outputs["desc_valid"] and tm_inputs[edge]["ready"] and edge not in reset_edges:
+            pairs.append((edge, outputs["desc_orig"]))
+    return pairs
+
+
+def pair_problems(tm_inputs, result, trace):
+    written = [step["written"] for step in trace if step["domain"] == "core" and step["written"] is not None]
+    position = 0
+    for edge, original in delivered_pairs(tm_inputs, result, trace):
+        while position < len(written) and written[position] != original:
+            position += 1
+        if position == len(written):
+            shown = "unknown" if original is None else f"{original:016x}"
+            return [f"tm edge {edge}: pair {shown} delivered, which no admitted vector wrote after the pairs "
+                    f"delivered before it"]
+        position += 1
+    return []
+
+
+def flush_problems(case, tm_inputs, result, trace):
+    problems = []
+    pairs = delivered_pairs(tm_inputs, result, trace)
+    clears = 0
+    for number, scenario in enumerate(case.flush_scenarios):
+        first_time = core_time(scenario["start"])
+        last_time = core_time(scenario["end"] - 1)
+        core_steps = [step for step in trace if step["domain"] == "core" and first_time <= step["time"] <= last_time]
+        tm_steps = [step for step in trace if step["domain"] == "tm" and first_time <= step["time"] <= last_time]
+        label = f"flush scenario {number} (second tm reset at {scenario['position']:+d}"
+        label += ")" if scenario["core_first"] is None else f", core reset at {scenario['core_index'] - 2:+d})"
+
+        timing = flush_timing(core_steps, tm_steps, scenario["first_last"], scenario["second"])
+        if timing["drop"] + scenario["position"] != scenario["second"]:
+            problems.append(f"{label}: the tm side drops its request at tm edge {timing['drop']}, not where the "
+                            f"probe put it")
+        if scenario["core_first"] is not None and timing["window"][0] + scenario["core_index"] - 2 != \
+                scenario["core_first"]:
+            problems.append(f"{label}: the core first sees the second request at core edge "
+                            f"{timing['window'][0]}, not where the probe put it")
+        clears += sum(1 for step in core_steps if step["reset"] == 1 and step["request"] == 1)
+
+        wr_ptr = core_steps[-1]["next_wr_ptr"]
+        rd_ptr = tm_steps[-1]["rd_ptr"]
+        issue_ptr = tm_steps[-1]["issue_ptr"]
+        if not wr_ptr == rd_ptr == issue_ptr:
+            problems.append(f"{label}: write pointer {wr_ptr}, read pointer {rd_ptr} and issue pointer "
+                            f"{issue_ptr} differ once the queue has drained")
+
+        fall = max(step["edge"] for step in core_steps if step["request"] == 1)
+        admitted = [step["admitted"][0] for step in core_steps
+                    if step["edge"] > fall and step["admitted"] and step["admitted"][1]]
+        if not admitted:
+            problems.append(f"{label}: no vector admitted after the core sees the request fall")
+            continue
+        flush_end = max(step["edge"] for step in tm_steps if step["flushing"] == 1)
+        after = [original for edge, original in pairs
+                 if flush_end < edge and first_time <= tm_time(edge) <= last_time]
+        if not after or after[0] != admitted[0]:
+            shown = f"{after[0]:016x}" if after and after[0] is not None else "none"
+            problems.append(f"{label}: first pair after the flush {shown}, not {admitted[0]:016x} of the first "
+                            f"vector admitted after the core sees the request fall")
+    if case.flush_scenarios:
+        print(f"{case.name:12s} {len(case.flush_scenarios)} flush scenarios, {clears} core reset edges that "
+              f"clear the write pointer")
+    return problems
+
+
+def flush_timing(core_steps, tm_steps, first_last, second=None):
+    # the acknowledge arrives whether or not a second reset holds the request, so it marks the drop in both
+    drop = next(step["edge"] for step in tm_steps if step["edge"] > first_last and step["acknowledge"] == 1)
+    stop = next(step["edge"] for step in tm_steps if step["edge"] > drop and step["flushing"] == 0)
+    # the core's second synchronizer stage shows the second request from the second core edge after it rises
+    window = []
+    if second is not None:
+        seen = core_edge_after(tm_time(second)) + 2
+        for step in core_steps:
+            if step["edge"] >= seen and step["request"] == 1:
+                window.append(step["edge"])
+            elif window:
+                break
+    return dict(drop=drop, stop=stop, window=window)
+
+
+def write_case(case):
+    core_inputs, tm_inputs, result, trace = model_run(case)
+    tm_count = len(tm_inputs)
+    problems = pair_problems(tm_inputs, result, trace) + flush_problems(case, tm_inputs, result, trace)
 
     vectors = {0: 0}
     copies = {}
@@ -429,6 +538,10 @@ def write_case(case):
     print(f"{case.name:12s} core {len(core_inputs):5d} tm {tm_count:5d} latency {latency}"
           f" copies {copies_expected:5d} model copies {stats.get('copies')} pairs {stats.get('pairs_delivered')}"
           f" drops {stats.get('drops')} bytes {size}")
+    for problem in problems:
+        print(f"gen_cases: {case.name}: {problem}")
+    if problems:
+        sys.exit(f"gen_cases: {case.name}: {len(problems)} problems, the files written stand for inspection")
     return size
 
 
@@ -930,14 +1043,14 @@ def run_tm_reset(case):
 
     # minimum length in steady traffic
     traffic(60)
-    case.tm_reset(case.tm_edge(len(case.core)), 3)
+    case.tm_reset(case.tm_edge(len(case.core)), TM_RESET_EDGES)
     traffic(80)
 
     # pairs queued
     stall = len(case.core)
     case.ready_from(stall, stall + 60, "low")
     traffic(50)
-    case.tm_reset(case.tm_edge(len(case.core)), 3)
+    case.tm_reset(case.tm_edge(len(case.core)), TM_RESET_EDGES)
     traffic(60)
 
     # queue full with drops, longer pulse
@@ -951,12 +1064,12 @@ def run_tm_reset(case):
     toggle = len(case.core)
     case.ready_from(toggle, toggle + 120, "toggle")
     traffic(50, gaps=3)
-    case.tm_reset(case.tm_edge(len(case.core)), 5)
+    case.tm_reset(case.tm_edge(len(case.core)), TM_RESET_EDGES + 2)
     traffic(80, gaps=3)
 
     # idle queue, then one vector after the flush
     case.idle(20)
-    case.tm_reset(case.tm_edge(len(case.core)), 3)
+    case.tm_reset(case.tm_edge(len(case.core)), TM_RESET_EDGES)
     case.idle(2)
     for _ in range(20):
         case.data(sessions[0])
@@ -967,10 +1080,85 @@ def run_tm_reset(case):
     sparse = len(case.core)
     case.ready_from(sparse, sparse + 200, "sparse")
     traffic(100, gaps=4)
-    case.tm_reset(case.tm_edge(len(case.core)), 4)
+    case.tm_reset(case.tm_edge(len(case.core)), TM_RESET_EDGES + 1)
     traffic(60)
     case.read(STATUS, 0)
     case.idle(40)
+
+    flush_sweep(case, sessions[0])
+    case.read(STATUS, 0)
+    for session in sessions:
+        case.read(STATE, session)
+    case.idle(20)
+
+
+# second tm reset against the end of a flush
+
+FLUSH_SLOT = 68
+
+
+def flush_scenario(case, session, second=None, core_first=None):
+    start = len(case.core)
+    case.ready_from(start, start + 44, "low")
+    first = case.tm_edge(start + 8)
+    case.tm_reset(first, TM_RESET_EDGES)
+    if second is not None:
+        case.tm_reset(second - 2, TM_RESET_EDGES)
+    if core_first is not None:
+        case.core_reset(core_first - 2, CORE_RESET_EDGES)
+    for _ in range(46):
+        case.data(session)
+    case.idle_until(start + FLUSH_SLOT)
+    return first + TM_RESET_EDGES + 1
+
+
+# the same slot alone, after power-up, at the same phase of the two clocks; edges are given as in the case
+def flush_probe(case, start, second=None, core_first=None):
+    probe = Case("probe", 0, case.snapshot_bytes, case.delay)
+    probe.power_up()
+    session = probe.standard_sessions([1])[0]
+    probe.settle()
+    shift = (start - len(probe.core) - 8) // PHASE_CYCLES * PHASE_CYCLES
+    tm_shift = shift * CORE_PERIOD_PS // TM_PERIOD_PS
+    probe.idle_until(start - shift)
+    first_last = flush_scenario(probe, session, None if second is None else second - tm_shift,
+                                None if core_first is None else core_first - shift)
+    _, _, _, trace = model_run(probe)
+    core_steps = [step for step in trace if step["domain"] == "core" and step["edge"] >= start - shift]
+    tm_steps = [step for step in trace if step["domain"] == "tm" and step["time"] >= core_time(start - shift)]
+    timing = flush_timing(core_steps, tm_steps, first_last, None if second is None else second - tm_shift)
+    return dict(drop=timing["drop"] + tm_shift, stop=timing["stop"] + tm_shift,
+                window=[edge + shift for edge in timing["window"]])
+
+
+# the second reset's first reset edge runs from the tm_clk edge before the tm side drops its request to the
+# one after it stops flushing, alone and with a core reset whose first reset edge runs from two core_clk edges
+# before the core first sees the second request to the last edge at which it sees it
+def flush_sweep(case, session):
+    for with_core in (False, True):
+        position = -1
+        core_index = 0
+        while True:
+            start = len(case.core)
+            timing = flush_probe(case, start)
+            if timing["drop"] + position > timing["stop"] + 1:
+                break
+            second = timing["drop"] + position
+            core_first = None
+            if with_core:
+                window = flush_probe(case, start, second)["window"]
+                if core_index > len(window) + 1:
+                    position += 1
+                    core_index = 0
+                    continue
+                core_first = window[0] - 2 + core_index
+            first_last = flush_scenario(case, session, second, core_first)
+            case.flush_scenarios.append(dict(start=start, end=len(case.core), first_last=first_last, second=second,
+                                             position=position, core_first=core_first, core_index=core_index))
+            if with_core:
+                core_index += 1
+            else:
+                position += 1
 
 
 def run_resets(case):
@@ -988,8 +1176,8 @@ def run_resets(case):
     case.ready_from(stall, stall + 100, "low")
     traffic(70)
     pulse = len(case.core)
-    case.core_reset(pulse, 3)
-    case.tm_reset(case.tm_edge(pulse - 1), 3)
+    case.core_reset(pulse, CORE_RESET_EDGES)
+    case.tm_reset(case.tm_edge(pulse - 1), TM_RESET_EDGES)
     traffic(70)
 
     # staggered with pairs queued: tm_rst_n released, core_rst_n asserted from the next core edge on
@@ -1000,8 +1188,8 @@ def run_resets(case):
         case.ready_from(stall, stall + 60, "low")
         traffic(50)
         tm_first = case.tm_edge(len(case.core))
-        case.tm_reset(tm_first, 3)
-        case.core_reset(core_edge_after(tm_time(tm_first + 2)) + delay, 3)
+        case.tm_reset(tm_first, TM_RESET_EDGES)
+        case.core_reset(core_edge_after(tm_time(tm_first + TM_RESET_EDGES - 1)) + delay, CORE_RESET_EDGES)
         traffic(60)
 
     # staggered the other way round, core_rst_n released and tm_rst_n asserted on the next edge or one later
@@ -1010,8 +1198,8 @@ def run_resets(case):
         case.ready_from(stall, stall + 80, "low")
         traffic(60)
         pulse = len(case.core)
-        case.core_reset(pulse, 3)
-        case.tm_reset(case.tm_edge(pulse + 2) + delay, 3)
+        case.core_reset(pulse, CORE_RESET_EDGES)
+        case.tm_reset(case.tm_edge(pulse + CORE_RESET_EDGES - 1) + delay, TM_RESET_EDGES)
         traffic(80)
 
     # a long core reset across the whole flush handshake of a tm reset, both ways round
@@ -1020,9 +1208,9 @@ def run_resets(case):
         pulse = len(case.core)
         if tm_inside:
             case.core_reset(pulse, 30)
-            case.tm_reset(case.tm_edge(pulse + 4), 3)
+            case.tm_reset(case.tm_edge(pulse + 4), TM_RESET_EDGES)
         else:
-            case.tm_reset(case.tm_edge(pulse), 3)
+            case.tm_reset(case.tm_edge(pulse), TM_RESET_EDGES)
             case.core_reset(pulse + 4, 30)
         traffic(80)
 
@@ -1033,9 +1221,9 @@ def run_resets(case):
             vector = case.data(sessions[0])
             written = vector + case.delay
             if reset == "tm":
-                case.tm_reset(case.tm_edge(written) + offset, 3)
+                case.tm_reset(case.tm_edge(written) + offset, TM_RESET_EDGES)
             else:
-                case.core_reset(written + offset, 3)
+                case.core_reset(written + offset, CORE_RESET_EDGES)
             case.idle_until(written + 10)
             case.data(sessions[1])
 
@@ -1050,9 +1238,9 @@ def run_resets(case):
             case.ready_from(stall, released, "low")
             release_edge = case.tm_edge(released)
             if reset == "tm":
-                case.tm_reset(release_edge + offset, 3)
+                case.tm_reset(release_edge + offset, TM_RESET_EDGES)
             else:
-                case.core_reset(core_edge_after(tm_time(release_edge + offset)), 3)
+                case.core_reset(core_edge_after(tm_time(release_edge + offset)), CORE_RESET_EDGES)
             case.idle_until(released + 12)
             case.data(sessions[3])
     case.idle(45)
@@ -1093,7 +1281,7 @@ def run_sampling(case):
             case.data(rng.choice(sessions))
 
     # requesting vectors dropped during a tm flush still step the sampler
-    case.tm_reset(case.tm_edge(len(case.core)), 6)
+    case.tm_reset(case.tm_edge(len(case.core)), TM_RESET_EDGES)
     for _ in range(60):
         case.data(rng.choice(sessions))
     for session in sessions:
@@ -1120,7 +1308,8 @@ def run_soak(case):
         if pick < 3:
             case.core_reset(len(case.core) + rng.randrange(4), rng.randrange(3, 8))
         elif pick < 6:
-            case.tm_reset(case.tm_edge(len(case.core)) + rng.randrange(4), rng.randrange(3, 8))
+            case.tm_reset(case.tm_edge(len(case.core)) + rng.randrange(4),
+                          rng.randrange(TM_RESET_EDGES, TM_RESET_EDGES + 5))
         elif pick < 8:
             case.read(rng.choice((STATE, STATUS)), rng.choice(indexes) if pick == 6 else 0)
         elif pick < 20:
@@ -1157,9 +1346,15 @@ RUNS = {
 
 
 def main():
+    global TM_RESET_EDGES, CASES
     parser = argparse.ArgumentParser(description="write the testbench cases under tests/cases")
     parser.add_argument("runs", nargs="*", help="runs to write, all by default")
+    parser.add_argument("--tm-reset-edges", type=int, default=TM_RESET_EDGES,
+                        help="tm reset length in the cases, for a run that shows the checks failing below the minimum")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES, help="folder for the cases")
     arguments = parser.parse_args()
+    TM_RESET_EDGES = arguments.tm_reset_edges
+    CASES = arguments.out
     unknown = set(arguments.runs) - set(RUNS)
     if unknown:
         parser.error(f"unknown runs {sorted(unknown)}, choose from {list(RUNS)}")

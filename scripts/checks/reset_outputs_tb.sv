@@ -9,7 +9,9 @@ module reset_outputs_tb;
   localparam realtime TM_LOW = 0.455;
   localparam realtime DRIVE_DELAY = 0.15;
   localparam int POWER_UP_EDGES = 8;
-  localparam int RESET_EDGES = 3;
+  localparam int CORE_RESET_EDGES = 3;
+  // 3 + ceil(2 * 960 / 909): a tm reset outlasts the acknowledge of a flush that is still ending
+  localparam int TM_RESET_EDGES = 6;
   localparam int SETTLE_CYCLES = 80;
   localparam int REPORTED_UNKNOWNS = 4;
 
@@ -171,19 +173,19 @@ module reset_outputs_tb;
     settle();
 
     phase = "core_reset";
-    pulse_core(RESET_EDGES);
+    pulse_core(CORE_RESET_EDGES);
     settle();
 
     phase = "tm_reset";
-    pulse_tm(RESET_EDGES);
+    pulse_tm(TM_RESET_EDGES);
     settle();
 
     phase = "both_resets";
     fork
-      pulse_core(RESET_EDGES);
+      pulse_core(CORE_RESET_EDGES);
       begin
         tm_rst_n = 1'b0;
-        repeat (RESET_EDGES) @(posedge tm_clk);
+        repeat (TM_RESET_EDGES) @(posedge tm_clk);
         #(DRIVE_DELAY) tm_rst_n = 1'b1;
       end
     join

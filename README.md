@@ -183,7 +183,9 @@ The test command, which CI runs:
 
     make test
 
-It runs the model's self-test, `signoff run signoff/egress_mirror.toml --only
+It runs the model's self-test, the cases check (tests/gen_cases.py run again,
+its rules on the model's result passed and its output equal to the committed
+cases), `signoff run signoff/egress_mirror.toml --only
 lock,design,bench,coverage,mutants`, the flow through detailed placement
 (supply connections can only be checked once every cell sits on its row),
 `signoff run --early` on the placed database, and scripts/check_floorplan.tcl,
