@@ -136,21 +136,24 @@ tm_clk port registers from mean    6 ps           6 ps
 Scan chains
 -----------
 
-Run c2 stitched the chains after global placement by clock branch, as
-described here. The committed ``flow/hooks/scan_stitch.tcl`` still stitches by
-location alone, so the clock tree that the committed flow builds is not the one
-measured above; the clock-branch stitch returns to the flow with the fix of the
-south band's density. The clock-branch stitch groups the scan flip-flops of each clock by the net at their CLK pin, which is
-the output of their clock gate or the clock's own net. Each group is ordered in
-strips along its longer side, running up one strip and down the next, with the
-strip width twice the mean spacing of its flip-flops (2 to 10 um). The groups
-are then joined nearest end first, starting from the south-west corner of the
-core, and the resulting order is cut into chains of equal length. Each chain
-takes the scan_in and scan_out pair whose pins lie nearest its ends.
+After global placement, ``flow/hooks/scan_stitch.tcl`` stitches the scan
+flip-flops into eight chains by clock branch. It traces each flip-flop's clock
+pin back through buffers and clock gates to core_clk or tm_clk, and groups the
+flip-flops of each clock by the net at their CLK pin, which is the output of
+their clock gate or the clock's own net. Each group is ordered in strips along
+its longer side, running up one strip and down the next, with the strip width
+twice the mean spacing of its flip-flops (2 to 10 um). The groups are then
+joined nearest end first, starting from the south-west corner of the core, and
+the resulting order is cut into chains of equal length, seven on core_clk and
+one on tm_clk. Each chain takes the scan_in and scan_out pair whose pins lie
+nearest its ends. scan_in[k] drives the first scan input, and the load that
+the RTL's tie to zero drove on scan_out[k] moves to the last flip-flop's
+output.
 
 A hop between two clock nets is where consecutive flip-flops of a chain sit
 behind different gates, and those hops carry the skew between branches. With
 one cut per group boundary at most, core_clk has 20 such hops and tm_clk 2.
+The table gives the chains of run c2.
 
 =====  ========  ==========  ===================  ===============
 Chain  Clock     Flip-flops  Hops between nets    Link length
@@ -165,7 +168,9 @@ Chain  Clock     Flip-flops  Hops between nets    Link length
 7      tm_clk    304         2                    0.4 mm
 =====  ========  ==========  ===================  ===============
 
-A chain must not end on a synchronizer's first stage. If one falls at the end
-of a chain, it trades places with the flip-flop before it until the chain ends
-on another flip-flop. SDFH has only an inverted output, so every chain inverts
+A chain must not end on a synchronizer's first stage, a flip-flop whose data
+input comes, through buffers only, from a reset port or a flip-flop of the
+other clock (the netlist has 20). If one falls at the end of a chain, it
+trades places with the flip-flop before it until the chain ends on another
+flip-flop. SDFH has only an inverted output, so every chain inverts
 at each stage.

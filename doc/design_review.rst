@@ -169,10 +169,10 @@ that covers it.
        of hold at FF, and each path holds only an RVT input buffer, which no
        threshold swap can slow.
      - serious
-     - The flow repairs the data inputs to 15 ps more hold than the other
-       paths (``FLOW_INPUT_HOLD_MARGIN``), with the specification's budgets
-       left as they are, and the routed ECO adds buffers where an input is
-       still short.
+     - The flow repairs the data inputs to more hold than the other paths
+       (``FLOW_INPUT_HOLD_MARGIN``, 15 ps in release 1.0 and 5 ps from
+       release 1.1), with the specification's budgets left as they are, and
+       the routed ECO raises or adds cells where an input is still short.
      - run full3 (the step), run full4
    * - 20
      - The ECO session extracted parasitics and then wrote the database.

@@ -300,25 +300,10 @@ rebuilt. Any other sequential cell but a clock gate stops the flow, because it
 has no scan equivalent. SDFH has only an inverted output, so each chain
 inverts at every stage.
 
-After global placement, flow/hooks/scan_stitch.tcl traces each scan
-flip-flop's clock pin back through buffers and clock gates to core_clk or
-tm_clk. The core_clk flip-flops are split into seven columns of equal count
-from west to east, and the tm_clk flip-flops form chain 7. Each chain runs
-north through the west half of its column and back south through the east
-half, so both ends are near its scan_in and scan_out pins on the south edge.
-The netlist has 20 first synchronizer stages. A first synchronizer stage is a
-flip-flop whose data input comes, through
-buffers only, from a reset port or a flip-flop of the other clock. If one falls
-at the end of a chain, the last other flip-flop of the chain is moved behind
-it. scan_in[k] drives the first scan input, and the load that the RTL's tie to
-zero drove on scan_out[k] moves to the last flip-flop's output.
-
-=====  ========  ==========
-Chain  Clock     Flip-flops
-=====  ========  ==========
-0-6    core_clk  1,408 or 1,409
-7      tm_clk    304
-=====  ========  ==========
+After global placement, flow/hooks/scan_stitch.tcl stitches the scan
+flip-flops into seven chains on core_clk and one on tm_clk, by clock branch,
+as *egress_mirror clocking* describes in its section *Scan chains*. The
+chains' scan_in and scan_out pins lie on the south edge.
 
 Floorplan check
 ---------------

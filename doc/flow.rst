@@ -170,16 +170,20 @@ Repair margins
   hold is repaired to 5 ps and the swaps after routing take what extraction
   leaves.
 
-  Data inputs get 15 ps more (``FLOW_INPUT_HOLD_MARGIN``). On the final
-  database of run full3, the worst input path (in_vector[452] into
-  u_input_stage.s0_vector[452]), repaired to the 5 ps margin after global
-  routing, read -7.6 ps in the flow's extracted report and -9.8 ps at
-  sign-off, a step of 14.8 ps. Such a path is a port and its buffers, with
-  over 400 ps of setup slack, and no threshold swap can slow its RVT
-  buffers. With the variable set, ``func.sdc`` gives in_*, desc_ready and
-  scan_in a minimum input delay of -15 ps, so hold repair leaves them 20 ps
-  on estimated parasitics. On full3, 465 such register inputs had under
-  20 ps at FF.
+  The data inputs get 5 ps more (``FLOW_INPUT_HOLD_MARGIN = 5``) and the
+  scan inputs 15 ps more (``FLOW_SCAN_INPUT_HOLD_MARGIN = 15``). With the
+  variables set, ``func.sdc`` gives in_* and desc_ready a minimum input delay
+  of -5 ps and scan_in one of -15 ps, so hold repair leaves them 10 and 20 ps
+  on estimated parasitics. A port path is a port and its buffers, with over
+  400 ps of setup slack, and no threshold swap can slow its RVT buffers. On
+  the final database of run full3 the worst of them (in_vector[452] into
+  u_input_stage.s0_vector[452]), repaired to 5 ps after global routing,
+  signed off at -9.8 ps at FF. A margin of 15 ps on the data inputs cost
+  2,603 hold buffers in release 1.0, so they keep 5 ps, and the routed ECO
+  raises the LVT input buffer and the cells behind it for an input that
+  extraction still finds short. The scan inputs keep 15 ps, with which
+  release 1.0 signed off every scan input at +12.7 ps or more at FF, since at
+  5 ps run full6 signed off scan_in[1] at -0.1 ps.
 
 Routing
   Signals use M2 to M7. M8 and M9 carry power only. Detailed routing stops
@@ -195,16 +199,15 @@ Repair after routing
   slacks as sign-off on run full1. The extraction runs first, in a session of
   its own (``flow/hooks/eco_extract.tcl``) that writes only the SPEF, because
   extraction orders the routed wires again, and a database written after it
-  lost the router's patches and failed LVS on run full3. A path short of 2 ps of hold at the fast
-  corner gets one LVT cell raised to RVT in each pass, the latest cell with
-  at least 40 ps of setup slack, and a path short of 2 ps of setup at the
-  slow corner gets an RVT cell lowered to LVT that keeps 10 ps of hold. The
-  LVT and RVT twins share their layout, so no wire changes. The result is
-  written as ``5_4_eco.odb`` and copied to ``5_route.odb``. On the routed
-  database of run full1 it raised 392 cells and lowered 4, which took setup
-  from -33.3 to +2.3 ps and hold from -6.7 to +0.8 ps, read in a fresh
-  session. Slacks read in the same session after the swaps are stale, so the
-  script reports only the routed state and the counts.
+  lost the router's patches and failed LVS on run full3. A path short of
+  8 ps of hold at the fast corner (``ECO_HOLD_TARGET``) gets one LVT cell
+  raised to RVT in each pass, the latest cell with at least 40 ps of setup
+  slack, and a path short of 10 ps of setup at the slow corner gets an RVT
+  cell lowered to LVT that keeps 10 ps of hold. The LVT and RVT twins share
+  their layout, so no wire changes. The result is written as ``5_4_eco.odb``
+  and copied to ``5_route.odb``. Slacks read in the same session after the
+  swaps are stale, so the script reports only the routed state and the
+  counts.
 
   The stage then runs ``flow/hooks/eco_buffers.tcl``. It reads the database
   after the swaps with the project's constraints (without the flow's earlier
@@ -286,9 +289,11 @@ hold check. The same holds for each reset port into its synchronizer. These
 are the only exceptions, and each has its reason written above it.
 
 The flow also sets ``FLOW_INPUT_HOLD_MARGIN``, which moves the minimum input
-delay of the data inputs 15 ps earlier for the hold repair (see Repair
-margins). The sign-off, the views and the buffering ECO read ``func.sdc``
-without it, with the specification's minimum input delay of 0.
+delay of the data inputs 5 ps earlier for the hold repair, and
+``FLOW_SCAN_INPUT_HOLD_MARGIN``, which moves that of the scan inputs 15 ps
+earlier (see Repair margins). The sign-off, the views and the buffering ECO
+read ``func.sdc`` without them, with the specification's minimum input delay
+of 0.
 
 The flow reads ``func.sdc`` with ``TEST_PINS_FREE`` set, which leaves scan_en
 and scan_mode free instead of holding them low. Held low, the test pins would

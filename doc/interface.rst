@@ -99,9 +99,10 @@ in_vector[0]). The reply leaves on orig_* 9 cycles after the packet with
 orig_meta = in_meta except orig_meta[127] = 1 (reply) and orig_meta[126] = 1
 when the table field is reserved. A read reply carries the entry right-aligned
 in orig_vector, zero above it. A write reply echoes in_vector. A packet that
-names a reserved table reads zero and writes nothing. A configuration packet
-writes no descriptor pair, does not advance the sampling LFSR and never sets
-copy_valid. Indexes above a table's size use the index's low bits.
+names a reserved table writes nothing, and a read of it returns zero. A
+configuration packet writes no descriptor pair, does not advance the sampling
+LFSR and never sets copy_valid. Indexes above a table's size use the index's
+low bits.
 
 Tables
 ------
