@@ -330,7 +330,9 @@ with ``wr_seen = bin(wr_sync2)``, ``pop = count > 0 and desc_ready``,
 ``accept = held and count < 2``, ``issue = issue_ptr != wr_seen and (not held
 or accept)``. The output queue is the two newest accepted pairs not yet
 popped, its head on desc_orig, desc_copy and desc_copy_valid, and
-``desc_valid = count > 0``.
+``desc_valid = count > 0``. The tables hold for any input, but they keep the
+two pointers consistent only under resets of at least their minimum length
+(see Resets).
 
 Resets
 ------
@@ -380,9 +382,10 @@ short low gap between the two requests. If it does, the acknowledge falls
 less than two core_clk periods after the gap ends and reaches ack_sync2 at the
 second tm_clk edge after that. N_tm makes the reset outlast this, with one
 edge to spare, so the flush ends only on an acknowledge that the core raised
-for the new request. Vectors admitted in the gap are discarded with that flush. Resets of
-at least their minimum length, in any order and overlap, therefore leave the
-two pointers consistent, and after power-up both pointers are zero.
+for the new request, and the pairs of vectors admitted in the gap are
+discarded with that flush. Resets of at least their minimum length, in any
+order and overlap, therefore leave the two pointers consistent, and after
+power-up both pointers are zero.
 
 After the flush the first pair delivered is that of the first vector admitted
 after the core sees the request fall. A pair that desc_valid and desc_ready
