@@ -205,7 +205,8 @@ Repair after routing
   slack, and a path short of 10 ps of setup at the slow corner gets an RVT
   cell lowered to LVT that keeps 10 ps of hold. The LVT and RVT twins share
   their layout, so no wire changes. The result is written as ``5_4_eco.odb``
-  and copied to ``5_route.odb``. Slacks read in the same session after the
+  and copied to ``5_route.odb``. On run full11 it raised 1,468 cells in three
+  passes and lowered 8. Slacks read in the same session after the
   swaps are stale, so the script reports only the routed state and the
   counts.
 

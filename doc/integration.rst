@@ -10,13 +10,15 @@ The function, the port protocol and the reset behaviour are specified in
 *egress_mirror interface*, and the floorplan inside the block in
 *egress_mirror floorplan*.
 
-This manual describes release 1.1. Its figures are from run full9 (frozen
-RTL of commit 3b394da, a clean checkout of commit 2978d53 built by one
-``make signoff``), measured on its final database with the extracted
-parasitics, and the run is named with each table. Release 1.1 keeps release
-1.0's pins and outline, so a top placed and routed against release 1.0's LEF
-takes release 1.1 unchanged; what changed is listed in *egress_mirror release
-notes*. Every port meets setup and hold at each corner (see Boundary timing).
+This manual describes release 1.2, which is release 1.1's layout and views
+with a longer minimum tm reset (see Resets). Its figures are from run full9
+(frozen RTL of commit 3b394da, a clean checkout of commit 2978d53 built by
+one ``make signoff``), measured on its final database with the extracted
+parasitics, and the run is named with each table; run full11 rebuilt that
+layout for release 1.2 with every recorded figure equal. Release 1.1 keeps
+release 1.0's pins and outline, so a top placed and routed against release
+1.0's LEF takes release 1.1 and 1.2 unchanged; what changed is listed in
+*egress_mirror release notes*. Every port meets setup and hold at each corner (see Boundary timing).
 Release 1.0's manual, with the figures of its run full4, is this file at
 commit 456fca2.
 

@@ -1,6 +1,59 @@
 egress_mirror release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout, views and RTL (frozen at commit
+3b394da) under a corrected interface. tm_rst_n must now be held low for at
+least 3 + ceil(2 * P_core / P_tm) rising edges of tm_clk, 6 at the rated
+periods of 960 and 909 ps, where release 1.1 asked for 3. A shorter tm
+reset that meets the end of a flush can end the next flush on the old
+acknowledge, and with a core reset at the wrong moment the traffic manager
+then receives stale pairs and the queue's pointers stand apart
+(*egress_mirror interface*, Resets; design review, row 38). A traffic
+manager that already holds tm_rst_n low for 6 edges of a 909 ps tm_clk
+needs no change. tm_clk's period must be shorter than core_clk's, with any
+such ratio allowed, which release 1.1 stated only in the design
+specification.
+
+Run full11 built the layout from a clean checkout of commit e08efdd and
+signed it off with the tests of commit 2a26e4e: one ``make signoff
+SIGNOFF_ARGS=--record`` read SIGNOFF PASS with 29 checks passed, every
+project script and the integration check passed, and every recorded figure
+equals run full9's. ``signoff run signoff/egress_mirror.toml --release`` on that layout, from
+the project's checkout with the lock, read SIGNOFF PASS with 31 checks
+passed. The run is recorded in *full11:
+release 1.2, the minimum tm reset* (runs folder).
+
+What changed against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The minimum tm reset above, in the interface, the design specification
+  and the integration manual's reset table, and the power-up reset holds
+  tm_rst_n for at least that minimum too.
+- The testbench's tm_reset run ends with 101 slots of a second tm reset
+  against the end of a flush, alone and with a core reset. Every tm reset
+  in the cases meets the new minimum, and the reset-outputs check holds its
+  tm resets for 6 edges.
+- The case generator checks the model's result against the queue's rules
+  and fails at the old minimum, and ``make test`` runs it again and
+  compares its output with the committed cases (*egress_mirror sign-off
+  scripts*, Testbench cases).
+- Documents that did not match the committed flow now do: the flow's hold
+  margins on the data and scan inputs and the ECO's targets (*egress_mirror
+  implementation flow*), the scan stitch by clock branch (*egress_mirror
+  clocking*, Scan chains), and the write to a reserved table (*egress_mirror
+  interface*, Metadata).
+
+Not run in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The RTL and the netlists were simulated at the rated clock periods only,
+  since the testbench's clocks are fixed. Other ratios were run on the
+  model alone (*egress_mirror sign-off scripts*, Testbench cases).
+- Release 1.1's lists below stand.
+
 Release 1.1
 -----------
 

@@ -349,7 +349,17 @@ decided something are beside this table.
      - 0 (router), 0 (DRC check)
      - 153.792 x 231.120
      - 15-full10-metal-eco
+   * - full11
+     - e08efdd, ``make final`` from a clean checkout, then ``make signoff`` at 2a26e4e (release 1.2: release 1.1's layout, the new tm_reset cases)
+     - GDS; SIGNOFF PASS (29 passed; 31 with ``--release``), every project script and the integration check passed; every recorded figure equal to full9's
+     - ``+15.1``
+     - 0
+     - ``+3.5`` (FF)
+     - 0
+     - 0 (router), 0 (DRC check)
+     - 153.792 x 231.120
+     - 16-full11
 
-runs/signoff.csv holds the main figures of the last recorded sign-off run (run full9, release 1.1, equal to run v6r's and, on a new machine, to run full10's; release 1.0's were run full5's). It
+runs/signoff.csv holds the main figures of the last recorded sign-off run (run full9, release 1.1, equal to run v6r's and, on new machines, to runs full10's and full11's, release 1.2; release 1.0's were run full5's). It
 is written by ``signoff run signoff/egress_mirror.toml --record`` and read by
 the sign-off's record check, which holds later runs to within 2% of it.

@@ -21,27 +21,36 @@ scripts/layout_picture.tcl. Release 1.0's layout (run full4) is
 doc/images/egress_mirror_placed.png, its routed view
 doc/images/egress_mirror_routed.png.
 
-**Status: release 1.1 is signed off.** Run full9, one `make signoff
-SIGNOFF_ARGS=--record` of a clean checkout of commit 2978d53 into an empty
-build folder, read SIGNOFF PASS (29 checks passed; in a clone the sign-off
-finds no lock to compare with), with every project script and the
-integration check passing, in 2 h 19 min. `signoff run
-signoff/egress_mirror.toml --release` on its layout, run from this
-repository with the lock, read SIGNOFF PASS with 31 checks passed, the lock
-comparison and the recorded figures included. Three of the seven targets
-of release 1.1 were missed and are listed below with their best figures;
-release 1.0 stays buildable from its commit.
+**Status: release 1.2 is signed off.** Release 1.2 is release 1.1's
+layout, views and RTL under a corrected interface: tm_rst_n must be held
+low for at least 3 + ceil(2 * P_core / P_tm) rising edges of tm_clk, 6 at
+the rated periods, where release 1.1 asked for 3, because a shorter tm
+reset that meets the end of a flush can end the next flush on the old
+acknowledge (doc/interface.rst, Resets). Run full11 built the layout from a
+clean checkout of commit e08efdd and ran `make signoff
+SIGNOFF_ARGS=--record` with the tests of commit 2a26e4e: SIGNOFF PASS (29
+checks passed; in a clone the sign-off finds no lock to compare with), every
+project script and the integration check passing, and every recorded figure
+equal to run full9's. `signoff run signoff/egress_mirror.toml --release` on
+its layout, run from this repository with the lock, read SIGNOFF PASS with
+31 checks passed, the lock comparison and the recorded figures included.
+Release 1.1 was signed off the same way on run full9 (commit 2978d53).
+Three of the seven targets of release 1.1 were missed and are listed below
+with their best figures; release 1.0 stays buildable from its commit.
 
 | Release | Commit | Run | Verdict | Rebuild |
 |---|---|---|---|---|
 | 1.0 | 6d524a2 (layout), 456fca2 (last commit of 1.0) | full4, rebuilt by full5 from 0f70f84 | SIGNOFF PASS, 30 checks with `--release` | `git checkout 456fca2`, then `make signoff` into an empty build folder (2 h 16 min on run full5) |
 | 1.1 | 2978d53 (layout, views and flow); the release documents and the metal-only trial (a make target of its own) follow in later commits that change nothing that `make signoff` builds | full9, rebuilt by full10 from bbd8591 on a new machine | SIGNOFF PASS, 29 checks with `--record` in a clean clone, 31 with `--release` | `git checkout` of 2978d53 or any later commit of 1.1, then `make signoff` into an empty build folder (2 h 19 min on run full9, 2 h 24 min on run full10) |
+| 1.2 | 2a26e4e (the minimum tm reset, its cases and checks); layout, views and flow as 2978d53; later commits change documents only | full11 | SIGNOFF PASS, 29 checks with `--record` in a clean clone, 31 with `--release` | `git checkout` of 2a26e4e or any later commit, then `make signoff` into an empty build folder (3 h 4 min on run full11) |
 
 doc/release_notes.rst gives what each release contains, what changed from
-1.0 to 1.1 with every figure before and after, and what was not run.
-runs/14-full9.rst is the record of run full9, runs/15-full10-metal-eco.rst
-that of release 1.1's rebuild (every recorded figure equal to full9's) and
-of the metal-only trial, runs/09-full5.rst that of release 1.0's rebuild.
+1.0 to 1.1 with every figure before and after, what changed in 1.2, and
+what was not run. runs/14-full9.rst is the record of run full9,
+runs/15-full10-metal-eco.rst that of release 1.1's rebuild (every recorded
+figure equal to full9's) and of the metal-only trial, runs/16-full11.rst
+that of release 1.2 and the minimum tm reset, runs/09-full5.rst that of
+release 1.0's rebuild.
 
 **RTL freeze** is at commit 3b394da. The outline is fixed from then on: die
 158.112 x 235.440 um, core 153.792 x 231.120 um, and from release 1.1 every
@@ -51,7 +60,8 @@ pin is held to release 1.0's by the sign-off's frozen check.
 
 Figures are from the sign-off run with `--record` on the layout of run full9
 (release 1.1, commit 2978d53) and, for release 1.0, on run full4 (commit
-6d524a2), unless a row says otherwise. runs/14-full9.rst and runs/08-full4.rst
+6d524a2), unless a row says otherwise. Release 1.2 has release 1.1's
+layout, and run full11 recorded the same figures. runs/14-full9.rst and runs/08-full4.rst
 have the records.
 
 | Target | Required | Release 1.1 (run full9) | Release 1.0 (run full4) |
@@ -84,7 +94,8 @@ views and are estimates. runs/README.rst has the table of runs.
 
 Closed: the specification (doc/interface.rst, doc/plan.rst, doc/floorplan.rst),
 the review table (doc/design_review.rst), the reference model, the full RTL
-(frozen), the testbench with twelve runs, coverage and mutants in CI, the
+(frozen), the testbench with twelve runs, its case generator with the
+queue's rules checked on the model, coverage and mutants in CI, the
 reduced library set, constraints for the func and shift modes, the floorplan
 with band capacities and spaced RAM stacks, the power grid with its
 register-file straps, scan in eight chains stitched by clock branch, the
@@ -138,7 +149,16 @@ hold_buffers, bands) with run v6r's figures, which run full9 repeated
 exactly (equal databases); none of them is a sign-off check, and the
 release runs read it as it is.
 
-Open and known weaknesses of release 1.1:
+Open and known weaknesses of release 1.2:
+- The minimum tm reset depends on the clock ratio. The RTL and the
+  netlists were simulated against it at the rated periods only, since the
+  testbench's clocks are fixed; other ratios (tm_clk from 481 to 955 ps)
+  were run on the model alone. The testbench alone would pass a case with
+  too short a tm reset, because the model reproduces the RTL; the case
+  generator's rules are what catch it.
+- The testbench's cases hold both resets low for 6 edges at power-up,
+  where the interface asks for at least 8 of each clock; the reset-outputs
+  check holds them for 8.
 - Hold at FF is +3.5 ps inside the block (four endpoints) and the data
   inputs keep +4.6 ps at FF; the block has not been timed flat in a top.
 - The middle band stands at 59.6% routed, 0.4 points under its 60% limit.
@@ -175,7 +195,8 @@ check. `make integration-check` reads the LEF and the models at a bare top
 and compares every port's setup and hold slack with the block, within 5 ps.
 doc/integration.rst is the reference for the chip team. `make libs` builds
 the reduced library set that every view uses. The committed views are run full9's,
-release 1.1; release 1.0's views are those of commit 456fca2.
+release 1.1, which run full11 rebuilt equal for release 1.2; release 1.0's
+views are those of commit 456fca2.
 
 ## Running it
 
@@ -193,9 +214,8 @@ which holds the placed design to the floorplan and scan targets. It takes
 about 13 minutes.
 
 `make signoff` builds every stage from a clean checkout to GDS (2 h 19 min
-in all on run full9, detailed routing 1 h 26 min on 8 threads and up to
-26 GB), builds the
-views, runs the whole `signoff run` and then `make -k checks
+in all on run full9 and 3 h 4 min on run full11, detailed routing 1 h 26 min
+and 1 h 43 min on 8 threads, up to 26 GB), builds the views, runs the whole `signoff run` and then `make -k checks
 integration-check`, then `make hold-report`, and fails when any of them
 fails. `make hold-report` gives the worst hold per path class at SS, TT and
 FF (scripts/hold_classes.tcl, one session a corner, on the sign-off's
