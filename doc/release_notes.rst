@@ -21,10 +21,10 @@ Run full11 built the layout from a clean checkout of commit e08efdd and
 signed it off with the tests of commit 2a26e4e: one ``make signoff
 SIGNOFF_ARGS=--record`` read SIGNOFF PASS with 29 checks passed, every
 project script and the integration check passed, and every recorded figure
-equals run full9's. ``signoff run signoff/egress_mirror.toml --release`` on that layout, from
-the project's checkout with the lock, read SIGNOFF PASS with 31 checks
-passed. The run is recorded in *full11:
-release 1.2, the minimum tm reset* (runs folder).
+equals run full9's. ``signoff run signoff/egress_mirror.toml --release``
+on that layout, from the project's checkout with the lock, read SIGNOFF
+PASS with 31 checks passed. The run is recorded in *full11: release 1.2,
+the minimum tm reset* (runs folder).
 
 What changed against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
