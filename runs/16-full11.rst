@@ -57,8 +57,9 @@ At 3 edges the generator fails on the tm_reset run::
 
 The locked testbench passes that case by itself, since the model
 reproduces the RTL cycle by cycle; the generator's rules are what catch it.
-An earlier layout of the slots (96 cycles each, not committed) also tripped
-the testbench's own descriptor_held assertion at 3 edges.
+An earlier layout of the slots (96 cycles each, 10,692 cycles in all, run
+on a copy of the testbench with larger arrays; neither is committed) also
+tripped the testbench's descriptor_held assertion at 3 edges.
 
 Run full11
 ----------
