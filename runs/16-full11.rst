@@ -121,11 +121,35 @@ Detailed routing took 18 minutes longer than on run full10 with the same
 pass counts; global route and the first minutes of detailed route ran
 beside a run of the test command.
 
+The layout picture drawn from this run's final database by
+scripts/layout_picture.tcl equals doc/images/egress_mirror_full9_placed.png
+byte for byte, so no new file was committed.
+
+Tries that failed
+-----------------
+
+- A scoreboard in tb/egress_mirror_tb.sv (each pair taken matched against
+  the originals that had left, with larger case arrays and watchdog) failed
+  the sign-off's lock check: the testbench is one of the locked files. It
+  was taken out, and the rules went into the generator instead. On an
+  uncommitted case at 3 edges it had stopped on the stale pair at tm cycle
+  3214.
+- Slots of 96 cycles made the tm_reset run 10,692 cycles long, over the
+  testbench's 8,192, and with the larger arrays the run hit the 10 us
+  watchdog. Slots of 64 cycles fitted, but at 4 edges a slot with a long
+  backlog had not drained by its end, so the pointer rule failed on a
+  queue still emptying. Slots of 68 cycles with desc_ready low until cycle
+  44 of the slot drained in every slot at 4, 5 and 6 edges; at 3 edges the
+  failures left are the fault's own.
+- The first probe took the core's window of the second request from the
+  first core edge after the second reset, which at 3 edges is the end of
+  the first request; it now starts at the second synchronizer stage's
+  first sight of the new request.
+
 Not run
 -------
 
 - The RTL and the netlists were simulated at the rated periods only, since
   the testbench's clocks are fixed; other clock ratios were run on the model
   alone.
-- No layout picture was made: the layout is run full9's.
 - The metal-only trial was not run again.

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import copy
 import math
 import pathlib
 import random
@@ -25,9 +24,9 @@ CORE_OFFSET_PS = 500
 TM_OFFSET_PS = 738
 QUEUE_DEPTH = 128
 
-# a tm reset must outlast the acknowledge of a flush that is still ending: two core_clk periods for the core to
-# see the request's low gap and drop the acknowledge, two tm_clk edges to bring the drop back, one to act on
-# it and one for a synchronizer that resolves late
+# a tm reset must outlast the acknowledge of a flush that is still ending: the acknowledge falls less than two
+# core_clk periods after the request's low gap and ack_sync2 takes it on the second tm_clk edge after that, the
+# first edge out of reset must come later still, and one more edge covers a synchronizer that resolves late
 TM_RESET_EDGES = 3 + math.ceil(2 * CORE_PERIOD_PS / TM_PERIOD_PS)
 CORE_RESET_EDGES = 3
 # both clocks come back to the same phase after this many core_clk cycles
